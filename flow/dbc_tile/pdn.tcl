@@ -1,0 +1,21 @@
+# Tile power grid
+
+source [file join [file dirname [info script]] grid.tcl]
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the grid, with the M6 straps as the supply pins
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width $::m5_strap_width -spacing $::m5_strap_spacing \
+  -pitch $::strap_pitch -offset $::m5_strap_offset
+add_pdn_stripe -grid tile -layer M6 -width $::m6_strap_width -spacing $::m6_strap_spacing \
+  -pitch $::strap_pitch -offset $::m6_strap_offset
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
