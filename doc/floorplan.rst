@@ -1,0 +1,425 @@
+=========
+Floorplan
+=========
+
+Hudson-DBC is laid out in two levels. The tile ``dbc_tile`` is hardened
+once as a hard macro of about 70 by 70 um. The top ``hudson_dbc`` places 16 copies of it on a
+grid of slots, puts its own logic (the hub) and the two table SRAMs in the
+slots that the tiles leave free, and keeps the north-east quarter of its
+bounding box empty for the sample-clock buffer. Every coordinate of the top
+follows from the tile's size, so the top is rebuilt unchanged when the
+tile's abstract grows or shrinks. The values below are for the tile's
+current abstract of 70.416 by 70.200 um.
+
+
+Tile
+====
+
+The tile's size is set by a utilization of 60% of its scan-inserted
+netlist (`Sizes, budgets and margins <constraints_budget.rst>`_), which
+gives 70.416 by 70.200 um at the first placement. Data flows from south to
+north, so the pins sit on the edges that face their neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Pins
+     - Layer
+     - Edge
+   * - ``code_in``, ``dither_out``, ``tile_id``
+     - M5
+     - South
+   * - ``sample_out``, ``clk_core`` (centre), ``rst_n``, ``scan_en``,
+       ``test_mode``
+     - M5
+     - North
+   * - ``dn_in``, ``up_out``, ``strobe_in``, ``scan_in``
+     - M4, M6
+     - West
+   * - ``dn_out``, ``up_in``, ``strobe_out``, ``scan_out``
+     - M4, M6
+     - East, each at the offset of its west twin
+
+Because each east pin mirrors its west twin, a tile placed with orientation
+MY presents its logical west pins on its physical east edge at the same
+heights. The tile routes on M1 to M6 and blocks all six layers in its
+abstract. Its grid has M1 and M2 rails and M5 and M6 straps, and its supply
+pins are the M6 straps (0.288 um wide, one VDD and one VSS every 5.4 um),
+so the top reaches them from M7.
+
+
+Slot grid
+=========
+
+The top's bounding box is a grid of 6 columns by 4 rows of slots, each the
+size of a tile, with a channel of c = 10 um between slots and a ring of
+r = 10 um around them. For a tile of width w and height h the die is
+
+.. math::
+
+   W = 2r + 6w + 5c, \qquad H = 2r + 4h + 3c
+
+which gives 492.496 by 330.800 um for the current tile (502 by 338 um for
+the planned 72 um tile). W is rounded up to a multiple of 0.216 um (four
+placement sites) and H to a multiple of 0.270 um (one row), so the die is
+492.696 by 331.020 um.
+
+The slot in column i and row j starts at x = r + i(w + c) and
+y = r + j(h + c). The x origin is rounded to the nearest multiple of
+0.048 um, so that the tile's M5 pins on its south and north edges stay on
+the top's M5 tracks, and the y origin to the nearest multiple of 0.192 um,
+the common multiple of the 0.048 um M4 and 0.064 um M6 pitches of its west
+and east pins. A mirrored tile flips its pins about its own width, so it is
+shifted by a further 0.024 um to bring the mirrored M5 pins back onto
+tracks (the shift is (2 x 0.012 - w) modulo 0.048, taken nearest to zero).
+The rounding keeps every channel within 0.1 um of 10 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 13 13 13 13 14 14
+
+   * - Slot origin (um)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Column x
+     - 9.984
+     - 90.432
+     - 170.832
+     - 251.232
+     - 331.680
+     - 412.080
+   * - Row y
+     - 9.984
+     - 90.240
+     - 170.496
+     - 250.560
+     -
+     -
+
+.. figure:: figures/hudson_dbc_floorplan.svg
+
+   Slot grid of the placed top. Tiles are labelled with their channel and
+   chain position and their orientation, and a red bar marks each tile's
+   logical west edge.
+
+
+Notch
+=====
+
+The notch is the north-east quarter of the box (columns 3 to 5 of rows 2
+and 3). Its corner lies in the middle of the channels that bound it:
+
+.. math::
+
+   x_n = \frac{x_2 + w + x_3}{2}, \qquad y_n = \frac{y_1 + h + y_2}{2}
+
+which is (246.240, 165.468) um. Half of each of those channels (about
+5 um) stays in the block, so the tiles next to the notch keep a channel on
+their notch side.
+
+The die stays the bounding box, and the notch is held empty in four ways:
+
+- The core is an L-shaped polygon that stops at x_n and y_n, so no row is
+  made in the notch. The floorplan hook trims any row that still reaches
+  into it and reports the count.
+- A placement blockage covers the notch.
+- A routing obstruction covers the notch on every routing layer, M1 to M9,
+  so neither the router nor the power grid puts a shape there.
+- No pin constraint reaches the notch's edges of the die (the north edge
+  east of x_n and the east edge above y_n).
+
+
+Tiles
+=====
+
+Each channel's chain snakes through its share of the slots, row by row,
+and turns at the ends of its column span. A tile that carries the chain
+west is mirrored (MY), so that its logical west pins face the tile before
+it and every link is a short straight wire across a channel. Mirroring
+about the y axis keeps the codes on the south edge and the samples on the
+north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 20 34
+
+   * - Channel
+     - Columns
+     - First row
+     - First direction
+     - Tiles
+   * - A
+     - 2 to 5
+     - 1
+     - East
+     - A0 to A3 in row 1 (R0), A4 to A7 in row 0 from column 5 back to
+       column 2 (MY)
+   * - B
+     - 0 to 1
+     - 3
+     - West
+     - B0, B1 in row 3 (MY), B2, B3 in row 2 (R0), B4, B5 in row 1 (MY),
+       B6, B7 in row 0 (R0)
+
+The result is the plan's grid:
+
+.. code-block:: text
+
+   row 3   B1  B0  HUB | notch
+   row 2   B2  B3  HUB | notch
+   row 1   B5  B4  A0  A1  A2  A3
+   row 0   B6  B7  A7  A6  A5  A4
+           c0  c1  c2  c3  c4  c5
+
+The macro hook finds every ``dbc_tile`` instance, reads its channel and
+chain position from its name (``u_tile_a0`` to ``u_tile_b7``), places it at
+its slot's origin in its orientation and fixes it. It stops if it does not
+find exactly 16 tiles.
+
+
+Hub and SRAMs
+=============
+
+The hub fills column 2 of rows 2 and 3, a slot of w by 2h + c (70.416 by
+150.264 um) from (170.832, 170.496) um. It borders the notch and the clock
+entry, and both channels leave it through the channel between columns 1
+and 2: channel B at row 3 to B0, whose logical west edge faces east, and
+channel A down to A0 in row 1.
+
+The two ``fakeram_256x64`` macros (16.72 by 42 um) stand side by side at
+the foot of the hub, in orientation R0 so that their pin edge faces west
+towards the loaders. The first starts a quarter of the hub's width in from
+its west edge, and the second a quarter of the hub's width east of the
+first, which leaves about 17.6 um of rows west of each pin edge for the
+SRAM ports. Both sit 5 um above the hub's lower edge, and their origins are
+rounded to 0.192 um like the tiles'. The hook stops if the pair
+does not fit, which the 84 um tall ``fakeram_256x128`` (above 64 segments)
+also does side by side.
+
+The hub's own cells are placed by the global placer. They fill the hub
+slot first and spill into the channels and the ring, where rows run
+between the macro halos.
+
+The registers that drive ``smp_*`` and the flop that captures
+``jesd_sysref`` are found from their ports by connectivity and placed
+before global placement, once the pins are down. Each goes on the free site
+nearest its pin in the ring along the north edge, trying the rows nearest
+the edge first, and is then fixed, so that the registers stand in a row
+next to their pins. Left to the placer, they land halfway between the tiles
+and the pins, up to 400 um from their pins, which the 280 ps budget of the
+output wire does not allow. An exclusive region would be the usual way to
+hold them there, but the global placer counts the whole notch as fixed area
+inside such a region and diverges, so the flow places them itself.
+
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Pins
+     - Layer
+     - Place
+   * - ``lane_code``, ``lane_dither``
+     - M5
+     - South edge. Each column is split into equal shares, one for each
+       tile in it from row 0 upwards, and a lane's 21 pins lie in its
+       tile's share.
+   * - ``smp_data``, ``smp_valid``, ``smp_mblk``, ``jesd_sysref``
+     - M5
+     - North edge from x = 10 um to x_n - 10 um. Lane i's 16 sample bits
+       take the i-th of 17 equal shares in bit order, and the flags and
+       ``jesd_sysref`` take the last.
+   * - ``s_axi_*``, ``rst_reg_n``
+     - M4
+     - West edge above y_n
+   * - ``scan_*``, ``test_mode``, ``rst_core_n``
+     - M4
+     - West edge below y_n
+   * - ``clk_core``
+     - M5
+     - 1 um from the notch's south edge, 1 um east of its corner
+   * - ``clk_reg``
+     - M4
+     - 1 um from the notch's west edge, 1 um north of its corner
+
+The pin hook fails if any port is left without a place. Pins on an edge
+keep four tracks between them.
+
+
+Layers and power grid
+=====================
+
+Signals route on M2 to M7. Over a tile only M7 is free, and the lane codes
+for the upper rows and the samples of row 0 cross the tiles there. M8 and
+M9 carry only the supply mesh, and their straps are the block's VDD and
+VSS pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 14 42
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Direction
+     - Covers
+   * - M1, M2
+     - 0.018
+     - 0.54 (rails)
+     - Horizontal
+     - The top's rows
+   * - M5
+     - 0.12
+     - 5.4
+     - Vertical
+     - The top's rows, and the SRAMs, whose M4 supply pins it meets
+   * - M6
+     - 0.288
+     - 5.4
+     - Horizontal
+     - The top's rows
+   * - M7
+     - 0.544
+     - 10.8
+     - Vertical
+     - The whole L, over the tiles too, where it meets their M6 supply
+       pins
+   * - M8
+     - 1.6
+     - 21.6
+     - Horizontal
+     - The whole L, block pins
+   * - M9
+     - 1.6
+     - 21.6
+     - Vertical
+     - The whole L, block pins
+
+The pitch is that of one VDD and VSS pair. The V6 cuts between M6 and M7
+are spaced at 0.078 um and the V8 cuts between M8 and M9 at 0.114 um,
+because the default via arrays break the spacing rules above M6. The M5 and
+M6 straps stop at the tile halos, so the tiles keep M1 to M6 to
+themselves. The grid, like the rows, stays out of the notch.
+
+
+Placement and scan
+==================
+
+Global placement runs at a target density of 0.55. Once the cells have
+rough positions, the scan hook swaps every hub flip-flop (``DFFHQNx*``) for
+the scan flip-flop of the same drive and threshold voltage (``SDFHx*``),
+ties its scan enable to ``scan_en`` and stitches the hub's chains 8 and 9.
+The flops are ordered along a serpentine over 2 um bands and the order is
+cut into two equal chains, each from its ``scan_in`` pin to its
+``scan_out`` pin in place of the RTL's tie. The flops of the two reset
+synchronizers stay off the chains, because their first stage samples an
+asynchronous pin and ``test_mode`` bypasses them. ``SDFHx*`` has only an
+inverting output, so every stage of a hub chain inverts. Chains 0 to 7
+pass through the tiles as the RTL connects them.
+
+
+Results at placement
+====================
+
+The first placement of the top on the tile's first abstract gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Die (bounding box)
+     - 492.696 by 331.020 um
+   * - Hub cells after synthesis
+     - 37,323, of which 9,020 flip-flops
+   * - Hub flip-flops on scan chains 8 and 9
+     - 4,507 each
+   * - Standard-cell area, share of the rows
+     - 6,460 um\ :sup:`2`, 21.4%
+   * - Cells inside the hub slot, outside it
+     - 24,369 and 13,905
+   * - Sample output register to its pin
+     - 5.3 um median, 11.4 um at most
+   * - Rows, cells, pins and wires in the notch
+     - none
+   * - Setup slack at SS, ideal clocks, placement parasitics
+     - -162.5 ps (in the loader, ahead of timing repair)
+
+The hub's cell count is above its ceiling of 30,000, and the hub slot holds
+about two thirds of its cells. The rest sit in the channels between the
+tiles of columns 0 and 1 and in the ring, which leaves the channels around
+the tiles in rows 0 and 1 mostly free for the chain links.
+
+
+Running the flow
+================
+
+The flow is ORFS with the settings in ``flow/hudson_dbc/config.mk`` and the
+hooks beside it. Run it from the repository root:
+
+.. code-block:: sh
+
+   make top-synth top-place
+   make top-check top-check-bad top-figures
+
+The targets come from ``flow/hudson_dbc.mk``, which the root Makefile
+includes. The results are in ``build/hudson_dbc/results/asap7/hudson_dbc/base``
+(``1_synth.v``, ``3_place.odb``). The tile's abstract is read from
+``build/dbc_tile/abstract``, its LEF and its slow Liberty (the fast one
+when it exists). Set ``TILE_VIEWS`` to read them from another folder.
+
+``top-check`` holds the placed database and the settings to the rules of
+this page and prints ``FLOORPLAN PASS`` or ``FLOORPLAN FAIL``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rule
+     - Check
+   * - die
+     - The die is the slot grid's bounding box, within 0.3 um
+   * - notch
+     - No row, instance, pin or supply or signal wire overlaps the notch
+   * - tiles
+     - 16 tiles, each fixed within 0.1 um of its slot's origin
+   * - orientation
+     - Westbound tiles (A4 to A7, B0, B1, B4, B5) are MY, the rest R0
+   * - srams
+     - Both SRAMs lie in the hub with their lower edge in its lowest
+       quarter, orientation R0
+   * - outputs
+     - Every register that drives ``smp_*`` lies in the north ring, west of
+       the notch
+   * - pins
+     - Every port on its edge, lane pins under their tile's column, sample
+       pins west of the notch, clocks within 3 um of the notch corner
+   * - layers
+     - ``MAX_ROUTING_LAYER`` is M7, no signal pin above M7, supply pins on
+       M8 and M9 only, and a supply grid on M7, M8 and M9
+   * - utilization
+     - Standard cells fill at most 60% of the rows, and
+       ``PLACE_DENSITY`` is at most 0.65
+   * - placement
+     - Every instance is placed
+   * - scan
+     - Each of the 10 chains runs from ``scan_in[i]`` to ``scan_out[i]``
+       through tiles, scan flip-flops and buffers only
+
+``top-check-bad`` shows the check failing on two bad inputs in
+``tests/cases``: a settings file that routes signals up to M9 at a density
+of 0.80, and a script that turns A4 back to R0, drops a cell and a row into
+the notch, moves ``smp_valid`` to the east edge and cuts chain 8. Each must
+fail on the rules it breaks.
+
+``top-figures`` draws the slot grid of the placed top as an SVG and saves
+the layout as a PNG in ``build/hudson_dbc/figures``.

@@ -1,0 +1,60 @@
+# Hudson-DBC top, ORFS configuration
+
+HUDSON_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export HUDSON_FLOW := $(HUDSON_ROOT)/flow/hudson_dbc
+
+export DESIGN_NAME = hudson_dbc
+export DESIGN_NICKNAME = hudson_dbc
+export PLATFORM = asap7
+
+# Tile abstract from the tile flow
+TILE_VIEWS ?= $(HUDSON_ROOT)/build/dbc_tile/abstract
+export TILE_LEF ?= $(TILE_VIEWS)/dbc_tile.lef
+TILE_LIB_SLOW ?= $(firstword $(wildcard $(TILE_VIEWS)/dbc_tile_ss.lib $(TILE_VIEWS)/dbc_tile.lib))
+TILE_LIB_FAST ?= $(firstword $(wildcard $(TILE_VIEWS)/dbc_tile_ff.lib) $(TILE_LIB_SLOW))
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Design
+export VERILOG_FILES = $(HUDSON_ROOT)/rtl/dbc_pkg.sv $(filter-out %/dbc_pkg.sv,$(wildcard $(HUDSON_ROOT)/rtl/*.sv))
+export SDC_FILE = $(HUDSON_ROOT)/constraints/hudson_dbc.sdc
+export ADDITIONAL_LEFS = $(TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(SRAM_LIB)
+
+# Leave scan_en and test_mode free in the flow, so that shift paths get hold repair.
+export DBC_SCAN_FREE = 1
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = dbc_tile
+export SYNTH_HIERARCHICAL = 0
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# Floorplan: the die is the slot grid's bounding box, the core leaves out the notch.
+export DIE_AREA := $(shell tclsh $(HUDSON_FLOW)/slot_grid.tcl die $(TILE_LEF) 2>/dev/null)
+export CORE_AREA := $(shell tclsh $(HUDSON_FLOW)/slot_grid.tcl core $(TILE_LEF) 2>/dev/null)
+export POST_FLOORPLAN_TCL = $(HUDSON_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(HUDSON_FLOW)/pins.tcl
+
+# Macros: tiles on the slot grid, SRAMs in the hub
+export MACRO_PLACEMENT_TCL = $(HUDSON_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Power grid
+export PDN_TCL = $(HUDSON_FLOW)/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HUDSON_FLOW)/scan.tcl
+export PRE_GLOBAL_PLACE_TCL = $(HUDSON_FLOW)/outputs.tcl
+export PLACE_DENSITY = 0.55
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(SRAM_LIB)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(SRAM_LIB)
+export HOLD_SLACK_MARGIN = 10
