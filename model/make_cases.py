@@ -379,9 +379,11 @@ def case_reset():
     # Delays in the first cycle after the reset, no seed: the restart takes the seed's reset value
     start = stim.send([tile.delay_word(2, 5, 3)], signal[500:501])
     case.use_lane(start + 2, lane.Lane(amplifier1, amplifier2, delay1=5, delay2=3))
-    stim.send(nominal_words(2), signal[501:638])
-    stim.send([tile.command_word(2, restart=True, enable=True)], signal[638:639])
-    stim.idle(cycles - 639, signal[639:])
+    words = nominal_words(2)
+    used = 501 + len(words)
+    stim.send(words, signal[501:used])
+    stim.send([tile.command_word(2, restart=True, enable=True)], signal[used:used + 1])
+    stim.idle(cycles - used - 1, signal[used + 1:])
     case.build()
     return case
 
@@ -556,7 +558,7 @@ def case_top_calib():
 # Core reset alone after the first window's load, register reset alone before it
 def case_top_reset():
     case = TopCase("top_reset", "Top, core reset alone in mid-traffic, second nominal load, register reset alone",
-                   16384, core_resets=((8200, 16),), register_resets=((3000, 16),), seed=2)
+                   16384, core_resets=((9400, 16),), register_resets=((3000, 16),), seed=2)
     case.build()
     model = case.model
     print(f"top_reset: epochs start in records {model.epochs}, core ready in {model.ready}")

@@ -243,6 +243,10 @@ class Top:
                 snapshot[channel] = [w & 0xFFFF for w in hub_words]
             ginv_state, cubic_state, table_set = estimator.update(snapshot, ginv_state, cubic_state)
             load_start = strobe_cycle + timing.rebuild_first_item
+            length = max(item_schedule(estimator.ginv_value(ginv_state), table_set, channel, self.timing)[1]
+                         for channel in range(CHANNELS))
+            if load_start + length > stop and stop >= self.records:
+                break
             busy_until = self._load(load_start, estimator.ginv_value(ginv_state), table_set, stop)
             if busy_until > stop:
                 raise RuntimeError(f"window {number}: core reset during its table load")

@@ -5,7 +5,7 @@
 package dbc_pkg;
 
   // Table and SRAM sizes
-  localparam int SEGMENTS = 64;
+  localparam int SEGMENTS = 96;
   localparam int SEGMENT_BITS = $clog2(SEGMENTS);
   localparam int SRAM_WIDTH = (SEGMENTS > 64) ? 128 : 64;
   localparam int ENTRIES_PER_WORD = SRAM_WIDTH / 16;

@@ -21,12 +21,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 # Leave scan_en and test_mode free in the flow, so that shift paths get their hold repair later
 export DBC_SCAN_FREE = 1
 
-# Floorplan at 60% utilization of the scan-inserted netlist of the first synthesis:
-# 2,530.8 um2 of cells and 3,690 flops at 0.0729 um2 more each as SDFHx1 give 2,799.8 um2,
-# so the core needs 4,666 um2. It is 159 x 0.432 um wide (sites and M1, M3, M5 pitches)
-# and 252 rows high, 68.688 x 68.04 um, with 0.864 um and 1.08 um margins to the die.
-export DIE_AREA = 0 0 70.416 70.2
-export CORE_AREA = 0.864 1.08 69.552 69.12
+# Floorplan at 60% utilization of the scan-inserted netlist of the first synthesis at 96 segments:
+# 3,040.6 um2 of cells and 4,805 flops at 0.0729 um2 more each as SDFHx1 give 3,390.9 um2,
+# so the core needs 5,651.5 um2. It is 175 x 0.432 um wide (sites and M1, M3, M5 pitches)
+# and 277 rows high, 75.6 x 74.79 um, with 0.864 um and 1.08 um margins to the die.
+export DIE_AREA = 0 0 77.328 76.95
+export CORE_AREA = 0.864 1.08 76.464 75.87
 export FOOTPRINT_TCL = $(DBC_TILE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DBC_TILE_FLOW)/scan_swap.tcl
 export PDN_TCL = $(DBC_TILE_FLOW)/pdn.tcl

@@ -12,12 +12,15 @@ TILE_VIEWS ?= $(HUDSON_ROOT)/build/dbc_tile/abstract
 export TILE_LEF ?= $(TILE_VIEWS)/dbc_tile.lef
 TILE_LIB_SLOW ?= $(firstword $(wildcard $(TILE_VIEWS)/dbc_tile_ss.lib $(TILE_VIEWS)/dbc_tile.lib))
 TILE_LIB_FAST ?= $(firstword $(wildcard $(TILE_VIEWS)/dbc_tile_ff.lib) $(TILE_LIB_SLOW))
-SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# The SRAM follows the table size: 256 x 64 up to 64 segments, 256 x 128 above
+DBC_SEGMENTS := $(shell sed -n 's/^ *localparam int SEGMENTS = \([0-9]*\);.*/\1/p' $(HUDSON_ROOT)/rtl/dbc_pkg.sv)
+export DBC_SRAM := $(if $(shell test "$(DBC_SEGMENTS)" -gt 64 && echo wide),fakeram_256x128,fakeram_256x64)
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/$(DBC_SRAM).lib
 
 # Design
 export VERILOG_FILES = $(HUDSON_ROOT)/rtl/dbc_pkg.sv $(filter-out %/dbc_pkg.sv,$(wildcard $(HUDSON_ROOT)/rtl/*.sv))
 export SDC_FILE = $(HUDSON_ROOT)/constraints/hudson_dbc.sdc
-export ADDITIONAL_LEFS = $(TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LEFS = $(TILE_LEF) $(PLATFORM_DIR)/lef/$(DBC_SRAM).lef
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(SRAM_LIB)
 
 # Leave scan_en and test_mode free in the flow, so that shift paths get hold repair.

@@ -31,5 +31,5 @@ define_pdn_grid -name tiles -macro -cells dbc_tile -voltage_domains CORE -halo {
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: their M4 supply pins meet the M5 straps
-define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name srams -macro -cells $::env(DBC_SRAM) -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid srams -layers {M4 M5}

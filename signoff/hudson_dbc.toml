@@ -1,0 +1,51 @@
+include = "signoff/hudson_dbc.limits.toml"
+design = "design.json"
+
+# Layout files (ORFS results of the top)
+[files]
+synth = "build/hudson_dbc/results/asap7/hudson_dbc/base/1_2_yosys.v"
+odb = "build/hudson_dbc/results/asap7/hudson_dbc/base/6_final.odb"
+gds = "build/hudson_dbc/results/asap7/hudson_dbc/base/6_final.gds"
+
+# Table SRAM, one per channel
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
+# Functional and scan-shift modes, both from the one SDC (it reads SIGNOFF_MODE)
+[[mode]]
+name = "func"
+sdc = ["constraints/hudson_dbc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hudson_dbc.sdc"]
+
+# Hub scan: the flow swaps the hub flops for SDFH and stitches chains 8 and 9 after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out[8]", "scan_out[9]", "scan_in[8]", "scan_in[9]"]
+stage = "layout"
+reason = "the hub's two scan chains are stitched in the layout flow, the RTL ties them"
+
+# Signals up to M7; M8 and M9 hold only the supply mesh and the block's supply pins
+[routing]
+top_supply_layer = "M9"
+
+# Port budgets the locked limits leave open: the sysref and scan ports at speed, and every port in shift
+[[timing.port]]
+name = ["jesd_sysref", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.33]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -1,0 +1,1265 @@
+// Hudson-DBC top testbench
+
+module hudson_dbc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LANES = 16;
+  localparam int MAX_RECORDS = 24576;
+  localparam int WORDS = 26;
+  localparam int FLUSH_CYCLES = 64;
+  localparam int LATENCY_SPEC = 16;
+  localparam int LATENCY_SEARCH = 40;
+  localparam int SEARCH_SAMPLES = 48;
+  localparam int RESET_CYCLES = 32;
+  localparam int AXI_TIMEOUT = 4000;
+  localparam int REPORT_LIMIT = 32;
+
+  // AXI responses
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // The bench marks a transaction lost in a register reset with EXOKAY, which AXI4-Lite never returns
+  localparam logic [1:0] LOST = 2'b01;
+
+  // Clocks and run settings
+  real period_ns;
+  string test_name;
+  string case_name;
+  logic clk_core;
+  logic clk_reg;
+
+  // Top ports
+  logic rst_core_n;
+  logic rst_reg_n;
+  logic [303:0] lane_code;
+  logic [31:0] lane_dither;
+  logic [255:0] smp_data;
+  logic smp_valid;
+  logic smp_mblk;
+  logic jesd_sysref;
+  logic [15:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic scan_en;
+  logic test_mode;
+  logic [9:0] scan_in;
+  logic [9:0] scan_out;
+
+  hudson_dbc dut (
+    .clk_core(clk_core),
+    .clk_reg(clk_reg),
+    .rst_core_n(rst_core_n),
+    .rst_reg_n(rst_reg_n),
+    .lane_code(lane_code),
+    .lane_dither(lane_dither),
+    .smp_data(smp_data),
+    .smp_valid(smp_valid),
+    .smp_mblk(smp_mblk),
+    .jesd_sysref(jesd_sysref),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  int errors;
+  int report_limit;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= report_limit)
+      $display("ERROR: %s", text);
+  endfunction
+
+  // Core clock, and the register clock rising on every other core edge
+  initial begin
+    period_ns = 0.941175;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 1'b0;
+    clk_reg = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_reg = ~clk_reg;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // Vector records and what the top did
+  logic [31:0] words [WORDS * (MAX_RECORDS + 1)];
+  logic [255:0] seen_data [MAX_RECORDS + FLUSH_CYCLES];
+  logic [1:0] seen_flags [MAX_RECORDS + FLUSH_CYCLES];
+  logic [31:0] seen_dither [MAX_RECORDS + FLUSH_CYCLES];
+  int record_count;
+  int record;
+  bit sysref_override;
+  int stream_end;
+
+  function automatic logic [31:0] field(input int index, input int word);
+    return words[WORDS * (index + 1) + word];
+  endfunction
+
+  function automatic logic [18:0] record_code(input int index, input int lane);
+    return field(index, lane)[18:0];
+  endfunction
+
+  function automatic logic [31:0] record_dither(input int index);
+    return field(index, 16);
+  endfunction
+
+  function automatic logic [255:0] record_data(input int index);
+    logic [255:0] data;
+    for (int word = 0; word < 8; word++)
+      data[32*word +: 32] = field(index, 17 + word);
+    return data;
+  endfunction
+
+  function automatic logic record_sysref(input int index);
+    return field(index, 25)[0];
+  endfunction
+
+  function automatic logic record_core_reset_n(input int index);
+    return field(index, 25)[2];
+  endfunction
+
+  function automatic logic record_reg_reset_n(input int index);
+    return field(index, 25)[3];
+  endfunction
+
+  function automatic logic record_valid(input int index);
+    return field(index, 25)[8];
+  endfunction
+
+  function automatic logic record_mblk(input int index);
+    return field(index, 25)[9];
+  endfunction
+
+  function automatic logic record_check_dither(input int index);
+    return field(index, 25)[16];
+  endfunction
+
+  function automatic logic record_check_word(input int index);
+    return field(index, 25)[17];
+  endfunction
+
+  // Read a case file and check its header
+  function automatic bit read_case(input string name);
+    string file;
+    file = $sformatf("tests/cases/top_%s.hex", name);
+    for (int index = 0; index < WORDS * (MAX_RECORDS + 1); index++)
+      words[index] = '0;
+    $readmemh(file, words);
+    record_count = int'(words[1]);
+    if (record_count <= 0 || record_count > MAX_RECORDS) begin
+      fail($sformatf("%s is missing or its header is wrong (%0d records)", file, record_count));
+      record_count = 0;
+      return 1'b0;
+    end
+    $display("top bench: %0d records from %s", record_count, file);
+    return 1'b1;
+  endfunction
+
+  // Hold both resets, then replay every record from the first cycle after release. Record 0 starts on
+  // a rising edge of clk_reg, so clk_reg rises at the start of every even record.
+  task automatic replay();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (RESET_CYCLES)
+      @(posedge clk_reg);
+    @(negedge clk_reg);
+    for (int index = 0; index < record_count + FLUSH_CYCLES; index++) begin
+      @(posedge clk_core);
+      record = index;
+      #(period_ns / 8.0);
+      if (record < record_count) begin
+        for (int lane = 0; lane < LANES; lane++)
+          lane_code[19*lane +: 19] = record_code(record, lane);
+        jesd_sysref = record_sysref(record) | sysref_override;
+        rst_core_n = record_core_reset_n(record);
+        rst_reg_n = record_reg_reset_n(record);
+      end
+      else begin
+        lane_code = '0;
+        jesd_sysref = sysref_override;
+        rst_core_n = 1'b1;
+        rst_reg_n = 1'b1;
+      end
+      @(negedge clk_core);
+      seen_data[record] = smp_data;
+      seen_flags[record] = {smp_mblk, smp_valid};
+      seen_dither[record] = lane_dither;
+      check_framing(record);
+      if (record % 4000 == 0)
+        $display("top bench: cycle %0d", record);
+    end
+  endtask
+
+  // Replay beside the test sequence
+  bit replay_go;
+  bit replay_done;
+
+  initial begin
+    replay_go = 0;
+    replay_done = 0;
+    wait (replay_go);
+    replay();
+    replay_done = 1;
+  end
+
+  // Latency of one lane that reproduces its first checked samples
+  function automatic int lane_latency(input int lane, input int first, input int last);
+    int tried;
+    int hits;
+    for (int latency = 1; latency <= LATENCY_SEARCH; latency++) begin
+      tried = 0;
+      hits = 0;
+      for (int index = first; index < last && tried < SEARCH_SAMPLES; index++) begin
+        if (record_check_word(index) && record_valid(index)) begin
+          tried++;
+          if (seen_data[index + latency][16*lane +: 16] == record_data(index)[16*lane +: 16])
+            hits++;
+        end
+      end
+      if (tried > 0 && hits == tried)
+        return latency;
+    end
+    return -1;
+  endfunction
+
+  // Check the sample stream and the dither against the model
+  task automatic check_stream(input int first, input int last, input bit figures);
+    int latency [LANES];
+    int common;
+    int checked;
+    int valid_cycles;
+    int first_valid;
+    logic [255:0] expected;
+    common = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      latency[lane] = lane_latency(lane, first, last);
+      if (latency[lane] < 0)
+        fail($sformatf("lane %0d: no latency up to %0d cycles reproduces its samples from record %0d", lane, LATENCY_SEARCH, first));
+      else if (common < 0)
+        common = latency[lane];
+      else if (latency[lane] != common)
+        fail($sformatf("lane %0d latency %0d differs from lane 0's %0d", lane, latency[lane], common));
+    end
+    if (common < 0) begin
+      for (int index = first; index < last; index++) begin
+        if (record_check_dither(index) && seen_dither[index] !== record_dither(index))
+          fail($sformatf("cycle %0d: lane_dither %h, expected %h", index, seen_dither[index], record_dither(index)));
+      end
+      return;
+    end
+    $display("top bench: latency from lane_code to smp_data %0d cycles in every lane", common);
+    if (figures)
+      $display("FIGURE latency_cycles %0d", common);
+    if (common != LATENCY_SPEC)
+      fail($sformatf("latency from lane_code to smp_data is %0d cycles, the interface gives %0d", common, LATENCY_SPEC));
+
+    checked = 0;
+    for (int index = first; index < last; index++) begin
+      if (record_check_word(index)) begin
+        checked++;
+        if (seen_flags[index + common][0] !== record_valid(index))
+          fail($sformatf("codes of cycle %0d: smp_valid %b at cycle %0d, expected %b", index, seen_flags[index + common][0], index + common, record_valid(index)));
+        if (seen_flags[index + common][1] !== record_mblk(index))
+          fail($sformatf("codes of cycle %0d: smp_mblk %b at cycle %0d, expected %b", index, seen_flags[index + common][1], index + common, record_mblk(index)));
+        expected = record_data(index);
+        if (record_valid(index)) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (seen_data[index + common][16*lane +: 16] !== expected[16*lane +: 16])
+              fail($sformatf("codes of cycle %0d lane %0d: sample %h at cycle %0d, expected %h", index, lane, seen_data[index + common][16*lane +: 16], index + common, expected[16*lane +: 16]));
+          end
+        end
+      end
+      if (record_check_dither(index) && seen_dither[index] !== record_dither(index))
+        fail($sformatf("cycle %0d: lane_dither %h, expected %h", index, seen_dither[index], record_dither(index)));
+    end
+    $display("top bench: %0d sample words checked from record %0d to %0d", checked, first, last);
+    if (checked == 0)
+      fail("no sample word was checked");
+
+    // Throughput from smp_valid over the stream after the first valid word
+    first_valid = -1;
+    valid_cycles = 0;
+    for (int index = first; index < last + common; index++) begin
+      if (seen_flags[index][0] && first_valid < 0)
+        first_valid = index;
+      if (first_valid >= 0 && seen_flags[index][0])
+        valid_cycles++;
+    end
+    if (first_valid < 0)
+      fail("smp_valid never rose");
+    else if (figures)
+      $display("FIGURE samples_per_cycle %0.4f", real'(LANES * valid_cycles) / real'(last + common - first_valid));
+  endtask
+
+  // Wait until just before the next register clock edge, when every register output is settled
+  task automatic reg_late();
+    @(negedge clk_core);
+    @(negedge clk_core);
+  endtask
+
+  task automatic reg_drive_point();
+    @(posedge clk_reg);
+    #(period_ns / 8.0);
+  endtask
+
+  // AXI write with optional delays on each channel
+  task automatic axi_write_timed(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 input int aw_delay, input int w_delay, input int b_delay, output logic [1:0] response);
+    bit aw_done;
+    bit w_done;
+    bit aw_now;
+    bit w_now;
+    int waited;
+    reg_drive_point();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_bready = (b_delay == 0);
+    aw_done = 0;
+    w_done = 0;
+    waited = 0;
+    while (!aw_done || !w_done) begin
+      s_axi_awvalid = !aw_done && waited >= aw_delay;
+      s_axi_wvalid = !w_done && waited >= w_delay;
+      reg_late();
+      if (!rst_reg_n) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        s_axi_bready = 0;
+        response = LOST;
+        return;
+      end
+      aw_now = s_axi_awvalid && s_axi_awready;
+      w_now = s_axi_wvalid && s_axi_wready;
+      reg_drive_point();
+      aw_done |= aw_now;
+      w_done |= w_now;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write %h: no address or data handshake after %0d cycles", address, AXI_TIMEOUT));
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        response = 2'b11;
+        return;
+      end
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    waited = 0;
+    forever begin
+      s_axi_bready = waited >= b_delay;
+      reg_late();
+      if (!rst_reg_n) begin
+        s_axi_bready = 0;
+        response = LOST;
+        return;
+      end
+      if (s_axi_bvalid && s_axi_bready)
+        break;
+      reg_drive_point();
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write %h: no response after %0d cycles", address, AXI_TIMEOUT));
+        s_axi_bready = 0;
+        response = 2'b11;
+        return;
+      end
+    end
+    response = s_axi_bresp;
+    reg_drive_point();
+    s_axi_bready = 0;
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response);
+    axi_write_timed(address, data, 4'hF, 0, 0, 0, response);
+  endtask
+
+  // AXI read with optional delays
+  task automatic axi_read_timed(input logic [15:0] address, input int r_delay, output logic [31:0] data, output logic [1:0] response);
+    bit ar_now;
+    int waited;
+    reg_drive_point();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1;
+    s_axi_rready = (r_delay == 0);
+    waited = 0;
+    forever begin
+      reg_late();
+      if (!rst_reg_n) begin
+        s_axi_arvalid = 0;
+        s_axi_rready = 0;
+        data = '0;
+        response = LOST;
+        return;
+      end
+      ar_now = s_axi_arvalid && s_axi_arready;
+      reg_drive_point();
+      if (ar_now)
+        break;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read %h: no address handshake after %0d cycles", address, AXI_TIMEOUT));
+        s_axi_arvalid = 0;
+        data = '0;
+        response = 2'b11;
+        return;
+      end
+    end
+    s_axi_arvalid = 0;
+    waited = 0;
+    forever begin
+      s_axi_rready = waited >= r_delay;
+      reg_late();
+      if (!rst_reg_n) begin
+        s_axi_rready = 0;
+        data = '0;
+        response = LOST;
+        return;
+      end
+      if (s_axi_rvalid && s_axi_rready)
+        break;
+      reg_drive_point();
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read %h: no data after %0d cycles", address, AXI_TIMEOUT));
+        s_axi_rready = 0;
+        data = '0;
+        response = 2'b11;
+        return;
+      end
+    end
+    data = s_axi_rdata;
+    response = s_axi_rresp;
+    reg_drive_point();
+    s_axi_rready = 0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    axi_read_timed(address, 0, data, response);
+  endtask
+
+  // A read that runs beside the test's own accesses
+  bit side_read_go;
+  logic [15:0] side_read_address;
+  logic [31:0] side_read_data;
+  logic [1:0] side_read_response;
+
+  initial begin
+    forever begin
+      wait (side_read_go);
+      #(period_ns / 16.0);
+      axi_read(side_read_address, side_read_data, side_read_response);
+      side_read_go = 0;
+    end
+  end
+
+  // Read and compare, with the response expected
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask, input logic [1:0] expected_response, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== expected_response)
+      fail($sformatf("%s: read %h answered %b, expected %b", what, address, response, expected_response));
+    else if (response == OKAY && (data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %h gave %h, expected %h (mask %h)", what, address, data, expected, mask));
+  endtask
+
+  task automatic expect_write(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected_response, input string what);
+    logic [1:0] response;
+    axi_write(address, data, response);
+    if (response !== expected_response)
+      fail($sformatf("%s: write %h to %h answered %b, expected %b", what, data, address, response, expected_response));
+  endtask
+
+  // AXI protocol rules, every register clock edge
+  int aw_count;
+  int w_count;
+  int b_count;
+  int ar_count;
+  int r_count;
+  logic [3:0] reg_pin_history;
+  logic bvalid_before;
+  logic bready_before;
+  logic [1:0] bresp_before;
+  logic rvalid_before;
+  logic rready_before;
+  logic [31:0] rdata_before;
+  logic [1:0] rresp_before;
+  int protocol_checks;
+
+  always @(posedge clk_reg) begin
+    reg_pin_history <= {reg_pin_history[2:0], rst_reg_n};
+    if (reg_pin_history == 4'b0000 && !rst_reg_n) begin
+      aw_count <= 0;
+      w_count <= 0;
+      b_count <= 0;
+      ar_count <= 0;
+      r_count <= 0;
+    end
+    else if (rst_reg_n && reg_pin_history != 4'b0000) begin
+      protocol_checks <= protocol_checks + 1;
+      if (s_axi_bvalid && (b_count >= aw_count || b_count >= w_count))
+        fail($sformatf("%0t: bvalid with no completed write", $realtime));
+      if (s_axi_rvalid && r_count >= ar_count)
+        fail($sformatf("%0t: rvalid with no accepted read", $realtime));
+      if (bvalid_before && !bready_before && (!s_axi_bvalid || s_axi_bresp !== bresp_before))
+        fail($sformatf("%0t: write response dropped or changed before bready", $realtime));
+      if (rvalid_before && !rready_before && (!s_axi_rvalid || s_axi_rdata !== rdata_before || s_axi_rresp !== rresp_before))
+        fail($sformatf("%0t: read data dropped or changed before rready", $realtime));
+      aw_count <= aw_count + (s_axi_awvalid && s_axi_awready);
+      w_count <= w_count + (s_axi_wvalid && s_axi_wready);
+      b_count <= b_count + (s_axi_bvalid && s_axi_bready);
+      ar_count <= ar_count + (s_axi_arvalid && s_axi_arready);
+      r_count <= r_count + (s_axi_rvalid && s_axi_rready);
+    end
+    bvalid_before <= s_axi_bvalid;
+    bready_before <= s_axi_bready;
+    bresp_before <= s_axi_bresp;
+    rvalid_before <= s_axi_rvalid;
+    rready_before <= s_axi_rready;
+    rdata_before <= s_axi_rdata;
+    rresp_before <= s_axi_rresp;
+  end
+
+  // No transfer is accepted or answered while the register domain is held in reset
+  property no_accept_in_reset;
+    @(posedge clk_reg) (reg_pin_history == 4'b0000 && !rst_reg_n) |-> !(s_axi_awready || s_axi_wready || s_axi_arready);
+  endproperty
+
+  property no_response_in_reset;
+    @(posedge clk_reg) (reg_pin_history == 4'b0000 && !rst_reg_n) |-> !(s_axi_bvalid || s_axi_rvalid);
+  endproperty
+
+  // A multiblock start is only flagged on a valid word
+  property mblk_only_when_valid;
+    @(posedge clk_core) smp_mblk |-> smp_valid;
+  endproperty
+
+  assert property (no_accept_in_reset)
+    else fail($sformatf("%0t: AXI ready while the register domain is in reset", $realtime));
+  assert property (no_response_in_reset)
+    else fail($sformatf("%0t: AXI response while the register domain is in reset", $realtime));
+  assert property (mblk_only_when_valid)
+    else fail($sformatf("%0t: smp_mblk without smp_valid", $realtime));
+
+  // Once the stream runs it stays valid until the next core reset
+  bit stream_started;
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      stream_started <= 1'b0;
+    else if (smp_valid)
+      stream_started <= 1'b1;
+    else if (stream_started)
+      fail($sformatf("%0t: smp_valid fell without a core reset", $realtime));
+  end
+
+  // Register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_VERSION = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_DROPPED = 16'h000C;
+  localparam logic [15:0] ADDR_REALIGN = 16'h0010;
+  localparam logic [15:0] ADDR_CONFIG = 16'h0014;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0020;
+  localparam logic [15:0] ADDR_WINDOW = 16'h0024;
+  localparam logic [31:0] ID_VALUE = 32'h4844_4243;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0006;
+  localparam logic [31:0] WINDOW_RESET = 32'h0000_000C;
+  localparam int STATUS_READY = 0;
+  localparam int STATUS_EST_BUSY = 1;
+  localparam int STATUS_LOAD = 2;
+
+  function automatic logic [15:0] weight_address(input int tile, input int index);
+    return 16'h1000 + 16'(32 * tile + 4 * index);
+  endfunction
+
+  function automatic logic [15:0] seed_address(input int tile);
+    return 16'h1200 + 16'(4 * tile);
+  endfunction
+
+  function automatic logic [15:0] delay_address(input int tile);
+    return 16'h1240 + 16'(4 * tile);
+  endfunction
+
+  function automatic logic [15:0] ginv_address(input int amplifier);
+    return 16'h1400 + 16'(4 * amplifier);
+  endfunction
+
+  function automatic logic [15:0] cubic_address(input int amplifier);
+    return 16'h1480 + 16'(4 * amplifier);
+  endfunction
+
+  // Table window address of entries k and k + 1 (k even)
+  function automatic logic [15:0] table_address(input int channel, input int table_index, input int entry);
+    return 16'h8000 + 16'(4096 * channel + 256 * table_index + 2 * entry);
+  endfunction
+
+  function automatic logic [15:0] nominal_entry(input int entry);
+    return 16'((entry * 65536 + dbc_pkg::SEGMENTS / 2) / dbc_pkg::SEGMENTS - 32768);
+  endfunction
+
+  // Model results after each window: strobe record, ginv, K, SRAM words, snapshot words
+  localparam int RESULT_WORDS = 16384;
+  logic [31:0] results [RESULT_WORDS];
+  int result_windows;
+  int window_words;
+
+  function automatic bit read_results(input string name);
+    string file;
+    file = $sformatf("tests/cases/top_%s_tables.hex", name);
+    for (int index = 0; index < RESULT_WORDS; index++)
+      results[index] = '0;
+    $readmemh(file, results);
+    result_windows = int'(results[1]);
+    window_words = int'(results[2]);
+    if (results[0] !== 32'hDBC7_7AB1 || result_windows <= 0 || 3 + result_windows * window_words > RESULT_WORDS) begin
+      fail($sformatf("%s is missing or its header is wrong", file));
+      result_windows = 0;
+      return 1'b0;
+    end
+    $display("top bench: results of %0d windows from %s", result_windows, file);
+    return 1'b1;
+  endfunction
+
+  function automatic int result_strobe(input int window);
+    return int'(results[3 + window * window_words]);
+  endfunction
+
+  function automatic logic [31:0] result_ginv(input int window, input int amplifier);
+    return results[3 + window * window_words + 1 + amplifier];
+  endfunction
+
+  function automatic logic [31:0] result_cubic(input int window, input int amplifier);
+    return results[3 + window * window_words + 33 + amplifier];
+  endfunction
+
+  // Entries k and k + 1 (k even) of one table as the model's SRAM words hold them: channel A words first,
+  // each word in 32-bit lanes, lowest lane first
+  localparam int EPW = dbc_pkg::ENTRIES_PER_WORD;
+  localparam int WORDS_PER_TABLE = dbc_pkg::SEGMENTS / EPW;
+
+  function automatic logic [31:0] result_pair(input int window, input int channel, input int table_index, input int entry);
+    int word;
+    word = 16 * WORDS_PER_TABLE * channel + WORDS_PER_TABLE * table_index + entry / EPW;
+    return results[3 + window * window_words + 65 + word * (EPW / 2) + (entry % EPW) / 2];
+  endfunction
+
+  // Wait for a record of the replay
+  task automatic wait_record(input int target);
+    while (record < target) begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  // Poll STATUS until a bit reads the wanted value
+  task automatic wait_status(input int bit_index, input logic value, input int limit, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    for (int tries = 0; tries < limit; tries++) begin
+      axi_read(ADDR_STATUS, data, response);
+      if (response == OKAY && data[bit_index] == value)
+        return;
+    end
+    fail($sformatf("%s: STATUS bit %0d did not read %b after %0d polls", what, bit_index, value, limit));
+  endtask
+
+  // Compare estimator registers and a part of the SRAM with the model after a window
+  task automatic check_window(input int window, input int first_amplifier, input int amplifiers, input int sram_words);
+    int amplifier;
+    int entry;
+    int channel;
+    int table_index;
+    $display("top bench: window %0d results, amplifiers %0d to %0d, record %0d", window, first_amplifier, first_amplifier + amplifiers - 1, record);
+    for (int count = 0; count < amplifiers; count++) begin
+      amplifier = (first_amplifier + count) % 32;
+      expect_read(ginv_address(amplifier), result_ginv(window, amplifier), 32'hFFFF_FFFF, OKAY, $sformatf("window %0d GINV[%0d]", window, amplifier));
+      expect_read(cubic_address(amplifier), result_cubic(window, amplifier), 32'hFFFF_FFFF, OKAY, $sformatf("window %0d CUBIC[%0d]", window, amplifier));
+    end
+    for (int count = 0; count < sram_words; count++) begin
+      amplifier = (first_amplifier + 2 * count / dbc_pkg::SEGMENTS) % 32;
+      channel = amplifier / 16;
+      table_index = amplifier % 16;
+      entry = (2 * count) % dbc_pkg::SEGMENTS;
+      expect_read(table_address(channel, table_index, entry), result_pair(window, channel, table_index, entry), 32'hFFFF_FFFF, OKAY,
+                  $sformatf("window %0d table %0d entries %0d and %0d", window, amplifier, entry, entry + 1));
+    end
+  endtask
+
+  // Amplifiers checked after each window, all of them with +all_amplifiers
+  int window_amplifiers;
+
+  function automatic int window_first(input int window);
+    return window_amplifiers == 32 ? 0 : 8 * (window % 4);
+  endfunction
+
+  // Wait for the end of a window's rebuild and compare its results
+  task automatic window_results(input int window, input int amplifiers, input int sram_words);
+    wait_record(result_strobe(window) + 16);
+    wait_status(STATUS_EST_BUSY, 1'b0, 400, $sformatf("window %0d rebuild", window));
+    check_window(window, window_first(window), window_amplifiers == 32 ? 32 : amplifiers, sram_words);
+  endtask
+
+  // SRAM writes racing the rebuild of a window, checked against the window's results
+  task automatic sram_race(input int window);
+    localparam int RACES = 32;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] written [RACES];
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    int table_index;
+    int entry;
+    int kept;
+    int racing_reads;
+
+    // Early writes to B7 amplifier 2, which is rebuilt last, so the estimator overwrites them
+    wait_record(result_strobe(window) + 16);
+    for (int word = 0; word < 4; word++) begin
+      axi_write_timed(table_address(1, 15, EPW * word), 32'hDEAD_0000 | 32'(word), 4'b0011, 0, 0, 0, response);
+      if (response !== OKAY)
+        fail($sformatf("early table write %0d answered %b", word, response));
+    end
+
+    // Writes and reads across channel A while its tables are rebuilt
+    wait_record(result_strobe(window) + 700);
+    racing_reads = 0;
+    for (int count = 0; count < RACES; count++) begin
+      table_index = count % 16;
+      entry = EPW * ((count * 5 + count / 16) % WORDS_PER_TABLE);
+      written[count] = {16'hBEEF, 16'(count * 97)};
+      axi_write_timed(table_address(0, table_index, entry), written[count], 4'b0011, 0, 0, 0, response);
+      if (response !== OKAY)
+        fail($sformatf("racing table write %0d answered %b", count, response));
+      if (count % 2 == 0) begin
+        axi_read(table_address(0, (table_index + 8) % 16, entry + 2), data, response);
+        old_word = result_pair(window - 1, 0, (table_index + 8) % 16, entry + 2);
+        new_word = result_pair(window, 0, (table_index + 8) % 16, entry + 2);
+        racing_reads++;
+        if (response !== OKAY || data !== old_word && data !== new_word)
+          fail($sformatf("racing table read %0d gave %h, neither the old %h nor the new %h", count, data, old_word, new_word));
+      end
+    end
+
+    // Results, then late writes and the read back of every written word
+    wait_status(STATUS_EST_BUSY, 1'b0, 400, $sformatf("window %0d rebuild", window));
+    check_window(window, window_first(window), 4, 0);
+    for (int word = 0; word < 2; word++) begin
+      axi_write_timed(table_address(1, 3, EPW * word + 2), 32'h5A5A_A5A5, 4'b1100, 0, 0, 0, response);
+      if (response !== OKAY)
+        fail($sformatf("late table write %0d answered %b", word, response));
+    end
+    for (int word = 0; word < 4; word++)
+      expect_read(table_address(1, 15, EPW * word), result_pair(window, 1, 15, EPW * word), 32'hFFFF_FFFF, OKAY,
+                  $sformatf("early write to B7 amplifier 2 word %0d", word));
+    kept = 0;
+    for (int count = 0; count < RACES; count++) begin
+      table_index = count % 16;
+      entry = EPW * ((count * 5 + count / 16) % WORDS_PER_TABLE);
+      new_word = result_pair(window, 0, table_index, entry);
+      axi_read(table_address(0, table_index, entry), data, response);
+      if (response !== OKAY)
+        fail($sformatf("read back of racing write %0d answered %b", count, response));
+      else if (data[31:16] !== new_word[31:16])
+        fail($sformatf("racing write %0d: entry %0d of table %0d reads %h, the estimator wrote %h", count, entry + 1, table_index, data[31:16], new_word[31:16]));
+      else if (data[15:0] !== new_word[15:0] && data[15:0] !== written[count][15:0])
+        fail($sformatf("racing write %0d: entry %0d of table %0d reads %h, neither %h nor %h", count, entry, table_index, data[15:0], new_word[15:0], written[count][15:0]));
+      kept += (data[15:0] === written[count][15:0]);
+    end
+    for (int word = 0; word < 2; word++)
+      expect_read(table_address(1, 3, EPW * word + 2), {16'h5A5A, result_pair(window, 1, 3, EPW * word + 2)[15:0]}, 32'hFFFF_FFFF, OKAY,
+                  $sformatf("late write to B1 amplifier 2 word %0d", word));
+    $display("top bench: window %0d, %0d of %0d racing writes kept after the estimator's word, %0d racing reads", window, kept, RACES, racing_reads);
+  endtask
+
+  // A software load requested while the rebuild of a window loads
+  task automatic load_behind_rebuild(input int window);
+    int rebuild_end;
+    int load_end;
+    wait_record(result_strobe(window) + 1000);
+    expect_read(ADDR_STATUS, 32'h3, 32'h7, OKAY, "STATUS during the rebuild");
+    expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "software load request");
+    expect_read(ADDR_STATUS, 32'h7, 32'h7, OKAY, "STATUS with a load queued behind the rebuild");
+    expect_read(ADDR_CONTROL, 32'h3, 32'h7, OKAY, "CONTROL.LOAD while queued");
+    wait_status(STATUS_EST_BUSY, 1'b0, 600, $sformatf("window %0d rebuild", window));
+    rebuild_end = record;
+    expect_read(ADDR_STATUS, 32'h5, 32'h7, OKAY, "STATUS with the software load running");
+    check_window(window, window_first(window), 6, 0);
+    wait_status(STATUS_LOAD, 1'b0, 600, "software load");
+    load_end = record;
+    $display("top bench: window %0d rebuild load ended by record %0d, software load by %0d", window, rebuild_end, load_end);
+    if (load_end - rebuild_end < 16 * dbc_pkg::SEGMENTS)
+      fail($sformatf("the software load ended %0d cycles after the rebuild, too soon for %0d table words", load_end - rebuild_end, 16 * dbc_pkg::SEGMENTS));
+  endtask
+
+  // Test: sustained calibration against the model, with SRAM writes and a software load beside it
+  task automatic test_workload();
+    wait_record(40);
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID during the start-up load");
+    expect_read(ginv_address(0), 32'h0, 32'h0, SLVERR, "GINV before ready");
+    expect_write(ADDR_WINDOW, 32'd13, SLVERR, "WINDOW before ready");
+    wait_status(STATUS_READY, 1'b1, 400, "start-up load");
+    $display("top bench: core ready seen at record %0d", record);
+    expect_read(ADDR_WINDOW, WINDOW_RESET, 32'hFFFF_FFFF, OKAY, "WINDOW after ready");
+    for (int window = 0; window < result_windows; window++) begin
+      if (window == 1)
+        sram_race(window);
+      else if (window == 2)
+        load_behind_rebuild(window);
+      else
+        window_results(window, 8, 16);
+    end
+    expect_read(ADDR_DROPPED, 32'h0, 32'hFFFF, OKAY, "DROPPED after calibration");
+    expect_read(ADDR_REALIGN, 32'(expected_realign), 32'hFFFF, OKAY, "REALIGN after calibration");
+  endtask
+
+  // Test: register map, reset values, access rules and channel orderings
+  task automatic test_regmap();
+    logic [31:0] data;
+    logic [31:0] other;
+    logic [1:0] response;
+    logic [1:0] second;
+    logic [31:0] config_value;
+    int loads_start;
+    int load_end;
+
+    // Register domain before the core is ready
+    wait_record(8);
+    config_value = {16'(dbc_pkg::MBLK_CYCLES), 8'(dbc_pkg::ENTRIES_PER_WORD), 8'(dbc_pkg::SEGMENTS)};
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID");
+    expect_read(ADDR_VERSION, VERSION_VALUE, 32'hFFFF_FFFF, OKAY, "VERSION");
+    expect_read(ADDR_CONFIG, config_value, 32'hFFFF_FFFF, OKAY, "CONFIG");
+    expect_read(ADDR_STATUS, 32'h2, 32'hFFFF_FFFB, OKAY, "STATUS during the start-up load");
+    expect_read(ADDR_CONTROL, 32'h0, 32'h0, SLVERR, "CONTROL before ready");
+    expect_read(seed_address(4), 32'h0, 32'h0, SLVERR, "SEED before ready");
+    expect_read(table_address(0, 0, 0), 32'h0, 32'h0, SLVERR, "table window before ready");
+    expect_write(seed_address(4), 32'h0000_4444, SLVERR, "SEED before ready");
+    expect_write(table_address(1, 3, 8), 32'h1111_2222, SLVERR, "table window before ready");
+
+    // Refused addresses and read-only registers
+    expect_read(16'h0002, 32'h0, 32'h0, SLVERR, "unaligned address");
+    expect_read(16'h0040, 32'h0, 32'h0, SLVERR, "unmapped register");
+    expect_read(16'h2000, 32'h0, 32'h0, SLVERR, "unmapped block");
+    expect_write(ADDR_ID, 32'h0, SLVERR, "write to ID");
+    expect_write(ADDR_CONFIG, 32'h0, SLVERR, "write to CONFIG");
+    expect_write(ADDR_STATUS, 32'hFFFF_FFFF, SLVERR, "write to STATUS");
+    expect_write(ADDR_DROPPED, 32'hFFFF_FFFF, SLVERR, "write to DROPPED");
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID after a refused write");
+
+    // Estimator registers once ready: strobes, floor and saturation, restored before the first window
+    wait_status(STATUS_READY, 1'b1, 400, "start-up load");
+    expect_read(ADDR_STATUS, 32'h1, 32'h7, OKAY, "STATUS once ready");
+    axi_write_timed(ginv_address(4), 32'h0000_9000, 4'h3, 0, 0, 0, response);
+    if (response !== SLVERR)
+      fail("GINV write with a partial strobe accepted");
+    expect_read(ginv_address(4), 32'h8000, 32'hFFFF_FFFF, OKAY, "GINV after a refused write");
+    expect_write(ginv_address(4), 32'h0000_1000, OKAY, "GINV below the floor");
+    expect_read(ginv_address(4), 32'h0000_4000, 32'hFFFF_FFFF, OKAY, "GINV raised to 16384");
+    expect_write(cubic_address(7), 32'h7FFF_FFFF, OKAY, "CUBIC above 23 bits");
+    expect_read(cubic_address(7), 32'h003F_FFFF, 32'hFFFF_FFFF, OKAY, "CUBIC saturated high");
+    expect_write(cubic_address(7), 32'h8000_0000, OKAY, "CUBIC below 23 bits");
+    expect_read(cubic_address(7), 32'hFFC0_0000, 32'hFFFF_FFFF, OKAY, "CUBIC saturated low");
+    expect_write(ginv_address(4), 32'h8000, OKAY, "GINV restore");
+    expect_write(cubic_address(7), 32'h0, OKAY, "CUBIC restore");
+
+    // Settings that reach the tiles only with a load
+    expect_write(seed_address(6), 32'hFFFF_FFFF, OKAY, "SEED write");
+    expect_read(seed_address(6), 32'h7FFF_FFFF, 32'hFFFF_FFFF, OKAY, "SEED bit 31 reads 0");
+    expect_write(seed_address(6), 32'h1 + 32'(256 * 6), OKAY, "SEED restore");
+    expect_write(weight_address(11, 6), 32'h0000_8001, OKAY, "WEIGHT write");
+    expect_read(weight_address(11, 6), 32'hFFFF_8001, 32'hFFFF_FFFF, OKAY, "WEIGHT reads sign-extended");
+    axi_write_timed(weight_address(11, 6), 32'hAAAA_7F55, 4'b0001, 0, 0, 0, response);
+    if (response !== OKAY)
+      fail("WEIGHT byte write refused");
+    expect_read(weight_address(11, 6), 32'hFFFF_8055, 32'hFFFF_FFFF, OKAY, "WEIGHT byte strobe");
+    expect_write(weight_address(11, 7), 32'h0000_0001, SLVERR, "WEIGHT index 7");
+    expect_read(weight_address(11, 7), 32'h0, 32'h0, SLVERR, "WEIGHT index 7 read");
+    expect_write(weight_address(11, 6), 32'h0, OKAY, "WEIGHT restore");
+    expect_write(delay_address(9), 32'h0000_002A, OKAY, "DELAY write");
+    expect_read(delay_address(9), 32'h0000_002A, 32'hFFFF_FFFF, OKAY, "DELAY read back");
+    expect_write(delay_address(9), 32'h1, OKAY, "DELAY restore");
+    expect_write(ADDR_WINDOW, 32'd11, SLVERR, "WINDOW below 12");
+    expect_write(ADDR_WINDOW, 32'd25, SLVERR, "WINDOW above 24");
+    expect_write(ADDR_WINDOW, 32'd12, OKAY, "WINDOW rewritten with its value");
+    expect_read(ADDR_WINDOW, 32'd12, 32'hFFFF_FFFF, OKAY, "WINDOW after refused writes");
+
+    // Table window limits and a byte write into the SRAM
+    expect_read(table_address(0, 2, dbc_pkg::SEGMENTS), 32'h0, 32'h0, SLVERR, "table entry beyond SEGMENTS");
+    expect_write(table_address(1, 2, dbc_pkg::SEGMENTS + 2), 32'h0, SLVERR, "table write beyond SEGMENTS");
+    axi_write_timed(table_address(1, 5, 20), 32'h1234_5678, 4'b0100, 0, 0, 0, response);
+    if (response !== OKAY)
+      fail("table byte write refused");
+    expect_read(table_address(1, 5, 20), {nominal_entry(21)[15:8], 8'h34, nominal_entry(20)}, 32'hFFFF_FFFF, OKAY, "table byte strobe");
+    expect_write(table_address(1, 5, 20), {nominal_entry(21), nominal_entry(20)}, OKAY, "table restore");
+
+    // Two software loads queued by three requests, with the same settings and tables as the start-up load
+    expect_read(ADDR_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, OKAY, "CONTROL reset value");
+    expect_write(ADDR_CONTROL, 32'h0000_0002, OKAY, "CONTROL without load");
+    expect_read(ADDR_CONTROL, 32'h0000_0002, 32'hFFFF_FFFF, OKAY, "CONTROL read back");
+    loads_start = record;
+    expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "first load request");
+    expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "second load request");
+    expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "third load request");
+    expect_read(ADDR_STATUS, 32'h5, 32'h7, OKAY, "STATUS while software loads run");
+
+    // Settings and tables at their reset values, read while the loads run
+    expect_read(ADDR_WINDOW, WINDOW_RESET, 32'hFFFF_FFFF, OKAY, "WINDOW reset value");
+    for (int tile = 0; tile < 16; tile++) begin
+      expect_read(seed_address(tile), 32'h1 + 32'(256 * tile), 32'hFFFF_FFFF, OKAY, $sformatf("SEED[%0d] reset value", tile));
+      expect_read(delay_address(tile), 32'h1, 32'hFFFF_FFFF, OKAY, $sformatf("DELAY[%0d] reset value", tile));
+      expect_read(weight_address(tile, tile % 7), 32'h0, 32'hFFFF_FFFF, OKAY, $sformatf("WEIGHT[%0d][%0d] reset value", tile, tile % 7));
+    end
+    for (int amplifier = 0; amplifier < 32; amplifier += 5) begin
+      expect_read(ginv_address(amplifier), 32'h8000, 32'hFFFF_FFFF, OKAY, $sformatf("GINV[%0d] nominal", amplifier));
+      expect_read(cubic_address(amplifier), 32'h0, 32'hFFFF_FFFF, OKAY, $sformatf("CUBIC[%0d] nominal", amplifier));
+    end
+    for (int entry = 0; entry < dbc_pkg::SEGMENTS; entry += 14)
+      expect_read(table_address(entry % 2, entry % 16, entry), {nominal_entry(entry + 1), nominal_entry(entry)}, 32'hFFFF_FFFF, OKAY,
+                  $sformatf("nominal table entry %0d", entry));
+
+    // Channel orderings and back-pressure
+    axi_write_timed(seed_address(2), 32'h0000_0201, 4'hF, 0, 3, 2, response);
+    if (response !== OKAY)
+      fail("write with data after address refused");
+    axi_write_timed(seed_address(2), 32'h0000_0201, 4'hF, 4, 0, 0, response);
+    if (response !== OKAY)
+      fail("write with address after data refused");
+    axi_read_timed(seed_address(2), 5, data, response);
+    if (response !== OKAY || data !== 32'h201)
+      fail($sformatf("read with rready late gave %h, %b", data, response));
+
+    // A read and a write that wait together
+    side_read_address = ADDR_ID;
+    side_read_go = 1;
+    axi_write(seed_address(3), 32'h0000_0301, second);
+    wait (!side_read_go);
+    other = side_read_data;
+    response = side_read_response;
+    if (second !== OKAY || response !== OKAY || other !== ID_VALUE)
+      fail($sformatf("read and write together: write %b, read %b %h", second, response, other));
+
+
+    wait_record(loads_start + 16 * dbc_pkg::SEGMENTS + 300);
+    expect_read(ADDR_STATUS, 32'h5, 32'h7, OKAY, "STATUS while the queued load runs");
+    wait_status(STATUS_LOAD, 1'b0, 600, "two software loads");
+    $display("top bench: two software loads from record %0d to %0d", loads_start, record);
+    if (record - loads_start > 2 * (16 * dbc_pkg::SEGMENTS + 300))
+      fail($sformatf("two queued software loads took %0d cycles", record - loads_start));
+
+    expect_write(ADDR_CONTROL, CONTROL_RESET, OKAY, "CONTROL restore");
+    stream_end = result_strobe(0) + 700;
+
+    // A software load just before the second window end, so that window's rebuild must wait for it
+    wait_record(result_strobe(1) - 200);
+    expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "software load before the window end");
+    wait_record(result_strobe(1) + 16);
+    expect_read(ADDR_STATUS, 32'h7, 32'h7, OKAY, "STATUS with the estimator busy during a software load");
+    expect_write(ginv_address(4), 32'h0000_9000, SLVERR, "GINV write while busy");
+    expect_write(cubic_address(4), 32'h0000_0100, SLVERR, "CUBIC write while busy");
+    wait_status(STATUS_LOAD, 1'b0, 600, "software load before the rebuild");
+    load_end = record;
+    expect_read(ADDR_STATUS, 32'h3, 32'h7, OKAY, "STATUS with the rebuild after the software load");
+    wait_status(STATUS_EST_BUSY, 1'b0, 600, "rebuild behind the software load");
+    $display("top bench: software load ended by record %0d, the rebuild behind it by %0d", load_end, record);
+    if (record - load_end < 16 * dbc_pkg::SEGMENTS)
+      fail($sformatf("the rebuild ended %0d cycles after the software load, too soon for %0d table words", record - load_end, 16 * dbc_pkg::SEGMENTS));
+    check_window(1, 0, 2, 2);
+  endtask
+
+  // Test: each reset alone in mid-traffic (case top_reset)
+  task automatic test_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    int reg_low;
+    int reg_high;
+    int core_low;
+    int core_high;
+    int answered;
+
+    // Where the case holds each reset
+    reg_low = -1;
+    reg_high = 0;
+    core_low = -1;
+    core_high = 0;
+    for (int index = 1; index < record_count; index++) begin
+      if (reg_low < 0 && !record_reg_reset_n(index))
+        reg_low = index;
+      if (reg_low >= 0 && reg_high == 0 && record_reg_reset_n(index))
+        reg_high = index;
+      if (core_low < 0 && !record_core_reset_n(index))
+        core_low = index;
+      if (core_low >= 0 && core_high == 0 && record_core_reset_n(index))
+        core_high = index;
+    end
+    $display("top bench: rst_reg_n low in records %0d to %0d, rst_core_n low in records %0d to %0d", reg_low, reg_high - 1, core_low, core_high - 1);
+    if (reg_low < 0 || core_low < 0 || reg_high <= reg_low || core_high <= core_low || reg_high > core_low) begin
+      fail("the case does not hold rst_reg_n and then rst_core_n alone");
+      return;
+    end
+
+    // Settings that a register reset must keep
+    wait_status(STATUS_READY, 1'b1, 400, "start-up load");
+    expect_write(seed_address(5), 32'h0765_4321, OKAY, "SEED before the register reset");
+    expect_write(weight_address(9, 3), 32'h0000_FFF0, OKAY, "WEIGHT before the register reset");
+    expect_write(delay_address(12), 32'h0000_002A, OKAY, "DELAY before the register reset");
+    expect_write(ADDR_CONTROL, 32'h0000_0002, OKAY, "CONTROL before the register reset");
+
+    // A read lost in the register reset, then an access in the first cycle after it
+    wait_record(reg_low - 4);
+    axi_read(delay_address(12), data, response);
+    if (response !== LOST && (response !== OKAY || data !== 32'h2A))
+      fail($sformatf("read at the register reset answered %b with %h", response, data));
+    wait_record(reg_high - 2);
+    expect_read(seed_address(5), 32'h0765_4321, 32'hFFFF_FFFF, OKAY, "SEED in the first cycle after the register reset");
+    expect_read(weight_address(9, 3), 32'hFFFF_FFF0, 32'hFFFF_FFFF, OKAY, "WEIGHT after the register reset");
+    expect_read(delay_address(12), 32'h0000_002A, 32'hFFFF_FFFF, OKAY, "DELAY after the register reset");
+    expect_read(ADDR_CONTROL, 32'h0000_0002, 32'hFFFF_FFFF, OKAY, "CONTROL after the register reset");
+    expect_read(ADDR_WINDOW, WINDOW_RESET, 32'hFFFF_FFFF, OKAY, "WINDOW after the register reset");
+    expect_read(ADDR_STATUS, 32'h1, 32'h7, OKAY, "STATUS after the register reset");
+    window_results(0, 2, 4);
+
+    // A table read in flight at the core reset, then an access in the first cycle after it
+    wait_record(core_low - 6);
+    axi_read(table_address(0, 1, 4), data, response);
+    answered = record;
+    if (response === OKAY && answered > core_low + 4)
+      fail($sformatf("table read answered OKAY in record %0d, after the core reset of record %0d acted", answered, core_low));
+    else if (response !== OKAY && response !== SLVERR)
+      fail($sformatf("table read at the core reset answered %b", response));
+    wait_record(core_high - 2);
+    expect_read(delay_address(7), 32'h0, 32'h0, SLVERR, "core-side read in the first cycle after the core reset");
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID after the core reset");
+    expect_read(ADDR_STATUS, 32'h0, 32'h5, OKAY, "STATUS after the core reset");
+    expect_read(ADDR_REALIGN, 32'h0, 32'hFFFF, OKAY, "REALIGN cleared by the core reset");
+    expect_read(ADDR_DROPPED, 32'h0, 32'hFFFF, OKAY, "DROPPED cleared by the core reset");
+    expect_write(ADDR_WINDOW, 32'd13, SLVERR, "WINDOW write while not ready");
+
+    // Core settings back at their reset values, tables nominal
+    wait_status(STATUS_READY, 1'b1, 400, "second start-up load");
+    $display("top bench: core ready again at record %0d", record);
+    expect_read(seed_address(5), 32'h501, 32'hFFFF_FFFF, OKAY, "SEED after the core reset");
+    expect_read(weight_address(9, 3), 32'h0, 32'hFFFF_FFFF, OKAY, "WEIGHT after the core reset");
+    expect_read(delay_address(12), 32'h1, 32'hFFFF_FFFF, OKAY, "DELAY after the core reset");
+    expect_read(ADDR_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, OKAY, "CONTROL after the core reset");
+    expect_read(ADDR_WINDOW, WINDOW_RESET, 32'hFFFF_FFFF, OKAY, "WINDOW after the core reset");
+    for (int amplifier = 0; amplifier < 32; amplifier += 3) begin
+      expect_read(ginv_address(amplifier), 32'h8000, 32'hFFFF_FFFF, OKAY, $sformatf("GINV[%0d] after the core reset", amplifier));
+      expect_read(cubic_address(amplifier), 32'h0, 32'hFFFF_FFFF, OKAY, $sformatf("CUBIC[%0d] after the core reset", amplifier));
+    end
+    for (int entry = 0; entry < dbc_pkg::SEGMENTS; entry += 6)
+      expect_read(table_address(entry % 2, (entry / 2) % 16, entry), {nominal_entry(entry + 1), nominal_entry(entry)}, 32'hFFFF_FFFF, OKAY,
+                  $sformatf("nominal entry %0d after the core reset", entry));
+    for (int window = 1; window < result_windows; window++)
+      window_results(window, 8, 16);
+  endtask
+
+  // Test: SYSREF at odd times, then windows shortened until the estimator drops them
+  task automatic test_sysref();
+    logic [31:0] data;
+    logic [1:0] response;
+    int burst_start;
+    int target;
+
+    wait_status(STATUS_READY, 1'b1, 400, "start-up load");
+    wait_record(record + 500);
+    stream_end = record - 64;
+
+    // A level held for five cycles acts once
+    @(posedge clk_core);
+    #(period_ns / 16.0);
+    sysref_override = 1;
+    repeat (5)
+      @(posedge clk_core);
+    #(period_ns / 16.0);
+    sysref_override = 0;
+    wait_record(record + 300);
+
+    // A pulse that lands on the current phase changes nothing
+    target = mblk_phase + 256 * ((record - mblk_phase) / 256 + 1) - 2;
+    wait_record(target - 1);
+    @(posedge clk_core);
+    #(period_ns / 16.0);
+    sysref_override = 1;
+    @(posedge clk_core);
+    #(period_ns / 16.0);
+    sysref_override = 0;
+    wait_record(record + 40);
+    expect_read(ADDR_REALIGN, 32'(expected_realign), 32'hFFFF, OKAY, "REALIGN after the held level and the on-phase pulse");
+    if (expected_realign != 1)
+      fail($sformatf("the bench counted %0d re-phasings, planned 1", expected_realign));
+
+    // Pulses every 37 cycles make 16-multiblock windows of 592 cycles
+    expect_read(ADDR_DROPPED, 32'h0, 32'hFFFF, OKAY, "DROPPED before the burst");
+    burst_start = record;
+    while (record < burst_start + 3000) begin
+      @(posedge clk_core);
+      #(period_ns / 16.0);
+      sysref_override = ((record - burst_start) % 37) == 0;
+    end
+    sysref_override = 0;
+    wait_record(record + 40);
+    expect_read(ADDR_REALIGN, 32'(expected_realign), 32'hFFFF, OKAY, "REALIGN after the burst");
+    axi_read(ADDR_DROPPED, data, response);
+    $display("top bench: %0d windows dropped during the burst, %0d re-phasings", data[15:0], expected_realign);
+    if (response !== OKAY || data[15:0] < 2 || data[15:0] > 5)
+      fail($sformatf("DROPPED reads %h (%b) after five short windows in a busy estimator", data, response));
+  endtask
+
+  // Multiblock phase from the specification, checked every cycle of the replay
+  int mblk_phase;
+  int next_phase;
+  int phase_from;
+  int expected_realign;
+  logic sysref_before;
+  logic valid_before;
+  int framing_checks;
+
+  task automatic check_framing(input int cycle);
+    if (cycle >= phase_from) begin
+      mblk_phase = next_phase;
+      phase_from = MAX_RECORDS * 4;
+    end
+    if (!rst_core_n) begin
+      expected_realign = 0;
+      next_phase = cycle + 4;
+      phase_from = cycle + 4;
+    end
+    else if (jesd_sysref && !sysref_before) begin
+      if (((cycle + 2 - mblk_phase) % 256) != 0)
+        expected_realign++;
+      next_phase = cycle + 2;
+      phase_from = cycle + 2;
+    end
+    sysref_before = jesd_sysref;
+    framing_checks++;
+    if (smp_valid && smp_mblk !== (((cycle - mblk_phase) % 256) == 0))
+      fail($sformatf("cycle %0d: smp_mblk %b, the multiblock phase is cycle %0d", cycle, smp_mblk, mblk_phase));
+    if (smp_valid && !valid_before && !smp_mblk)
+      fail($sformatf("cycle %0d: smp_valid rose away from a multiblock boundary", cycle));
+    valid_before = smp_valid;
+  endtask
+
+  initial begin
+    errors = 0;
+    report_limit = REPORT_LIMIT;
+    record = 0;
+    side_read_go = 0;
+    sysref_override = 0;
+    stream_started = 0;
+    protocol_checks = 0;
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    ar_count = 0;
+    r_count = 0;
+    reg_pin_history = 4'b0000;
+    mblk_phase = 3;
+    next_phase = 3;
+    phase_from = MAX_RECORDS * 4;
+    expected_realign = 0;
+    sysref_before = 0;
+    valid_before = 0;
+    framing_checks = 0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    lane_code = '0;
+    jesd_sysref = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    window_amplifiers = $test$plusargs("all_amplifiers") ? 32 : 8;
+    if (!$value$plusargs("report=%d", report_limit))
+      report_limit = REPORT_LIMIT;
+    $display("top bench: test %s, core period %0.6f ns", test_name, period_ns);
+    case_name = test_name == "reset" ? "reset" : "calib";
+    void'(read_case(case_name));
+    void'(read_results(case_name));
+    if (test_name == "regmap")
+      record_count = result_strobe(1) + 3800;
+    else if (test_name == "sysref")
+      record_count = result_strobe(0);
+    stream_end = record_count;
+
+    replay_go = 1;
+    case (test_name)
+      "workload": test_workload();
+      "regmap": test_regmap();
+      "reset": test_reset();
+      "sysref": test_sysref();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("top bench: test sequence done");
+    wait (replay_done);
+
+    check_stream(0, stream_end, test_name == "workload");
+    $display("top bench: %0d AXI protocol cycles checked", protocol_checks);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("top bench: %0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    #(period_ns * (2 * record_count + 8000));
+    $display("ERROR: watchdog expired at record %0d", record);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
