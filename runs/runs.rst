@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is setup at the slow corner with 5% derates and
+28 ps uncertainty; hold is with ideal clocks where no tree was built. A dash means the
+stage that gives the figure was not reached.
+
+===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
+Run              Level  Commit     Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Record
+===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
+tile-s64-trial   tile   --         placement   -52        --        --         --        --     --           tile_place
+tile-s64         tile   30293d4    placement   +20.3      0         +9.4       --        --     2,767.1      tile_place
+top-s64          top    8ae074b    placement   -162.5     -6,200    --         --        --     --           top_place
+tile-s96         tile   d3fdfc2    placement   +21.2      0         +9.4       --        --     3,348.7      tile_place
+===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
+
+The sizing decision is in tile_sizing.
