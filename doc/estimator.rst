@@ -114,8 +114,8 @@ A\ :sub:`i`)::
    q_i = min(floor(|R'| * 2^20 / (N'_i * A_i)), 2^19 - 1)
    e_i = sign(R') * q_i                      (LSB 2^-20, |e_i| < 0.5)
 
-The quotient is truncated toward zero and saturates at |m - 1| just below
-one half. The divider writes A = a * 2\ :sup:`z` with a odd, so its divisor
+The quotient is truncated toward zero, and its magnitude saturates just
+below one half. The divider writes A = a * 2\ :sup:`z` with a odd, so its divisor
 is N' * a (12 bits for the nominal amplitudes) and its numerator is
 \|R'\| * 2\ :sup:`20 - z`. It checks for saturation when it loads and then
 takes 19 restoring steps, one quotient bit per cycle. Two dividers per
@@ -161,8 +161,10 @@ first, and keeps its running sum in carry-save form with a bias of
 carry ripples until the product is read 8 cycles after the start.
 
 An amplifier is skipped for the window, and its state kept, when either
-truncated count N'\ :sub:`1` or N'\ :sub:`2` of its tile is zero. This
-covers a count of zero and a count below 2\ :sup:`-10` of the larger one.
+truncated count N'\ :sub:`1` or N'\ :sub:`2` of its tile is zero. Each
+count is shifted by its own s\ :sub:`i`, which keeps its 10 leading bits,
+so N'\ :sub:`i` is zero only when N\ :sub:`i` is zero. A small count is
+used as it is, however unequal the two counts are.
 
 Table rebuild
 -------------
@@ -231,10 +233,13 @@ Schedule
 
 The figures count ``clk_core`` cycles. Collection starts with the
 ``window_end`` pulse. The words reach the estimator 10 cycles later, one
-per cycle, and the last one is stored two cycles after it arrives. Before
-the solve the sequencer waits until amplifier 0 is at the head of the state
-ring (at most 16 cycles). A slot of 33 cycles is one more than a multiple of
-16, so each slot finds its own amplifier at the ring head.
+per cycle, and the last one is stored two cycles after it arrives. During
+collection the state rings turn until head 5 and stop there, so the solve
+always starts 10 cycles after the last word is stored, with amplifier 0 at
+the ring head. A register access that arrives during collection therefore
+waits for the solve unless its amplifier is at the parked head. A slot of
+33 cycles is one more than a multiple of 16, so each slot finds its own
+amplifier at the ring head.
 
 .. list-table::
    :header-rows: 1
@@ -251,16 +256,21 @@ ring (at most 16 cycles). A slot of 33 cycles is one more than a multiple of
      - 140
      - 140
    * - Ring alignment
-     - at most 16
-     - 16
-     - 16
-     - 16
+     - 10
+     - 10
+     - 10
+     - 10
    * - Solve
      - 17 * 33
      - 561
      - 561
      - 561
-   * - Request, grant at once
+   * - Request
+     - 2
+     - 2
+     - 2
+     - 2
+   * - Grant at once
      - 1
      - 1
      - 1
@@ -272,9 +282,9 @@ ring (at most 16 cycles). A slot of 33 cycles is one more than a multiple of
      - 1847
    * - Total
      -
-     - 1541
-     - 2053
-     - 2565
+     - 1537
+     - 2049
+     - 2561
 
 The rebuild figure is 1 cycle of grant, 36 cycles to fetch the first
 amplifier's K and square it for both channels, 16 * (SEGMENTS + 17) cycles
@@ -287,12 +297,42 @@ The multipliers make three products each, in cycles 1 to 8, 10 to 17 and
 19 to 26: the gain products of the previous amplifier of both channels,
 its two cubic products, and ``ginv``\ :sup:`2` of the slot's amplifier of
 both channels. The new state is formed in cycle 30 and written in cycle 31.
-The solve therefore stays below its 600-cycle budget with 23 cycles to
-spare. At 96 segments the whole window takes 2,565 of the 4,096 cycles of
-the shortest window. A window that ends
-while a software load holds the chains waits for its grant, and if that
-makes the estimator still busy at the next ``window_end``, that window is
-counted as dropped.
+The solve therefore stays below its 600-cycle budget with 39 cycles to
+spare. At 96 segments the whole window takes 2,561 of the 4,096 cycles of
+the shortest window. A window that ends while a software load holds the
+chains waits for its grant, and if that makes the estimator still busy at
+the next ``window_end``, that window is counted as dropped.
+
+Port timing
+-----------
+
+The schedule does not depend on the snapshot contents, on skipped
+amplifiers or on register accesses, so the items leave at fixed cycles that
+a model of the chains can rely on. Cycle numbers below are those in which a
+signal is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Cycle
+   * - ``load_req`` rises after reset
+     - R + 17, where R is the first cycle with ``rst_n`` high
+   * - ``load_req`` rises after a window
+     - W + 713, where W is the cycle of the accepted ``window_end``, with
+       snapshot word i arriving in cycle W + 10 + i
+   * - ``ginv`` item of amplifier j
+     - G + 39 + j * (SEGMENTS + 17), where G is the first cycle with
+       ``load_grant`` high
+   * - Entry k of amplifier j
+     - G + 39 + j * (SEGMENTS + 17) + 17 + k (16 set-up cycles after the
+       ``ginv`` item)
+   * - ``load_req`` falls
+     - G + 16 * SEGMENTS + 311, one cycle after the last entry
+
+The nominal load after reset has the same item cycles relative to its
+grant.
 
 
 Ports
@@ -362,7 +402,8 @@ packed arrays, and every output is driven by a flip-flop.
    * - ``reg_ack``, ``reg_rdata``, ``reg_error``
      - out
      - 1, 32, 1
-     - One acknowledge per request, 2 to 18 cycles later
+     - One acknowledge per request, 2 to 18 cycles later, or at most 160
+       cycles while the snapshot is collected
 
 Items of each channel come in amplifier order j = 0 to 15. For each
 amplifier the ``ginv`` item comes first and the entries follow 16 cycles

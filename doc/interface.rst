@@ -230,10 +230,11 @@ tiles, so every tile leaves reset in the same cycle.
      - ``smp_valid`` and ``smp_mblk`` rise together at the first multiblock
        boundary after the core is ready.
 
-With the estimator as built and ``SEGMENTS`` = 64, and no SYSREF, the
-estimator asks in cycle 20, its load request falls in cycle 1354, the core
-is ready in cycle 1448, ``smp_valid`` rises in cycle 1539 and the first
-strobe is in cycle 5635. These figures are fixed for a given build, so a
+With the estimator as built and ``SEGMENTS`` = 96, and no SYSREF, the
+estimator asks in cycle 20, its load request falls in cycle 1866, the core
+is ready in cycle 1960, ``smp_valid`` rises in cycle 2051 and the first
+strobe is in cycle 6147. Each further 32 segments move the fall of the load
+request and the ready cycle by 512 cycles. These figures are fixed for a given build, so a
 testbench can rely on them, but they change with ``SEGMENTS`` and with the
 estimator's schedule. A testbench that must not depend on them can poll
 STATUS.READY and align to the first ``smp_mblk``.
@@ -388,8 +389,8 @@ B7. Amplifier index j is 2 * t + (amplifier - 1), so j = 0 is A0 amplifier
      - estimator
      - RW
      - 0
-     - Cubic term K of amplifier j, signed 23-bit integer with LSB
-       2\ :sup:`-24`, sign-extended to 32 bits
+     - Cubic term K of amplifier j, signed 20-bit integer with LSB
+       2\ :sup:`-21`, sign-extended to 32 bits
    * - 0x8000 to 0x8FFF
      - TABLE_A
      - SRAM
@@ -491,7 +492,8 @@ GINV and CUBIC are the estimator's state. A read returns the value in use.
 A write needs ``wstrb`` = 4'hF and STATUS.EST_BUSY = 0, otherwise it
 completes with SLVERR and has no effect. A GINV write takes [15:0] and
 raises values below 16384 to 16384. A CUBIC write takes the 32-bit signed
-value and saturates it to 23 bits. A written value is the starting point of
+value and saturates it to 20 bits, so CUBIC reads between 0xFFF8_0000
+(K = -0.25) and 0x0007_FFFF (K just below 0.25). A written value is the starting point of
 the next accepted window's update, and the tiles receive the result with
 that window's rebuild. A software load sends the GINV values held at that
 time.

@@ -71,8 +71,12 @@ module dbc_estimator
   logic access_pending;
   logic rotate;
 
-  // Rotate the state rings whenever the estimator or a register access needs them
-  assign rotate = (state != S_IDLE) || access_pending;
+  // Rotate the state rings whenever the estimator or a register access needs them. During collection the
+  // rings stop at a fixed head, so the solve and the rebuild start a fixed number of cycles after window_end
+  // whatever register accesses came before. An access to another amplifier then waits for the solve.
+  localparam logic [3:0] PARK_HEAD = 4'd5;
+
+  assign rotate = (state == S_COLLECT) ? (head != PARK_HEAD) : ((state != S_IDLE) || access_pending);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
