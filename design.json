@@ -76,7 +76,8 @@
   "spec": "doc/specification.rst",
   "model": "model/top.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "dbc_tile"
   ],
   "platform": "asap7",
   "flow": {

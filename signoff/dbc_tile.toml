@@ -1,10 +1,11 @@
 include = "signoff/dbc_tile.limits.toml"
 design = "designs/dbc_tile.json"
 
-# Tile flow outputs (placed database until the tile is routed)
+# Tile flow outputs
 [files]
 synth = "build/dbc_tile/results/asap7/dbc_tile/base/1_2_yosys.v"
-odb = "build/dbc_tile/results/asap7/dbc_tile/base/3_place.odb"
+odb = "build/dbc_tile/results/asap7/dbc_tile/base/6_final.odb"
+gds = "build/dbc_tile/results/asap7/dbc_tile/base/6_final.gds"
 
 # Functional and scan-shift modes, one SDC that reads SIGNOFF_MODE
 [[mode]]

@@ -12,6 +12,11 @@ gds = "build/hudson_dbc/results/asap7/hudson_dbc/base/6_final.gds"
 name = "fakeram_256x128"
 model = ["tests/models/fakeram_256x128.v"]
 
+# Lane tile, hardened once and placed sixteen times; views from the tile flow
+[[macro]]
+name = "dbc_tile"
+lef = "build/dbc_tile/abstract/dbc_tile.lef"
+
 # Functional and scan-shift modes, both from the one SDC (it reads SIGNOFF_MODE)
 [[mode]]
 name = "func"

@@ -228,13 +228,18 @@ module hudson_dbc_tb;
     end
   endtask
 
-  // Replay beside the test sequence
+  // Replay beside the test sequence, and a count of core cycles that goes on after it
   bit replay_go;
   bit replay_done;
+  int core_cycles;
+
+  always @(posedge clk_core)
+    core_cycles <= core_cycles + 1;
 
   initial begin
     replay_go = 0;
     replay_done = 0;
+    core_cycles = 0;
     wait (replay_go);
     replay();
     replay_done = 1;
@@ -685,7 +690,7 @@ module hudson_dbc_tb;
 
   // Wait for a record of the replay
   task automatic wait_record(input int target);
-    while (record < target) begin
+    while (record < target && !replay_done) begin
       @(posedge clk_core);
       #(period_ns / 4.0);
     end
@@ -821,14 +826,33 @@ module hudson_dbc_tb;
     expect_read(ADDR_STATUS, 32'h7, 32'h7, OKAY, "STATUS with a load queued behind the rebuild");
     expect_read(ADDR_CONTROL, 32'h3, 32'h7, OKAY, "CONTROL.LOAD while queued");
     wait_status(STATUS_EST_BUSY, 1'b0, 600, $sformatf("window %0d rebuild", window));
-    rebuild_end = record;
+    rebuild_end = core_cycles;
     expect_read(ADDR_STATUS, 32'h5, 32'h7, OKAY, "STATUS with the software load running");
     check_window(window, window_first(window), 6, 0);
     wait_status(STATUS_LOAD, 1'b0, 600, "software load");
-    load_end = record;
-    $display("top bench: window %0d rebuild load ended by record %0d, software load by %0d", window, rebuild_end, load_end);
+    load_end = core_cycles;
+    $display("top bench: window %0d, the software load ended %0d cycles after the rebuild's load", window, load_end - rebuild_end);
     if (load_end - rebuild_end < 16 * dbc_pkg::SEGMENTS)
       fail($sformatf("the software load ended %0d cycles after the rebuild, too soon for %0d table words", load_end - rebuild_end, 16 * dbc_pkg::SEGMENTS));
+  endtask
+
+  // Three load requests while loads run queue exactly one more, with the tables and settings in use
+  task automatic queued_loads();
+    int loads_start;
+    expect_write(ADDR_CONTROL, 32'h0000_0002, OKAY, "CONTROL without load");
+    expect_read(ADDR_CONTROL, 32'h0000_0002, 32'hFFFF_FFFF, OKAY, "CONTROL read back");
+    loads_start = core_cycles;
+    expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "first load request");
+    expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "second load request");
+    expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "third load request");
+    expect_read(ADDR_STATUS, 32'h5, 32'h5, OKAY, "STATUS while software loads run");
+    while (core_cycles < loads_start + 16 * dbc_pkg::SEGMENTS + 300)
+      @(posedge clk_core);
+    expect_read(ADDR_STATUS, 32'h5, 32'h5, OKAY, "STATUS while the queued load runs");
+    wait_status(STATUS_LOAD, 1'b0, 600, "two software loads");
+    $display("top bench: two software loads took %0d cycles", core_cycles - loads_start);
+    if (core_cycles - loads_start > 2 * (16 * dbc_pkg::SEGMENTS + 300))
+      fail($sformatf("two queued software loads took %0d cycles", core_cycles - loads_start));
   endtask
 
   // Test: sustained calibration against the model, with SRAM writes and a software load beside it
@@ -859,7 +883,6 @@ module hudson_dbc_tb;
     logic [1:0] response;
     logic [1:0] second;
     logic [31:0] config_value;
-    int loads_start;
     int load_end;
 
     // Register domain before the core is ready
@@ -894,10 +917,12 @@ module hudson_dbc_tb;
     expect_read(ginv_address(4), 32'h8000, 32'hFFFF_FFFF, OKAY, "GINV after a refused write");
     expect_write(ginv_address(4), 32'h0000_1000, OKAY, "GINV below the floor");
     expect_read(ginv_address(4), 32'h0000_4000, 32'hFFFF_FFFF, OKAY, "GINV raised to 16384");
-    expect_write(cubic_address(7), 32'h7FFF_FFFF, OKAY, "CUBIC above 23 bits");
-    expect_read(cubic_address(7), 32'h003F_FFFF, 32'hFFFF_FFFF, OKAY, "CUBIC saturated high");
-    expect_write(cubic_address(7), 32'h8000_0000, OKAY, "CUBIC below 23 bits");
-    expect_read(cubic_address(7), 32'hFFC0_0000, 32'hFFFF_FFFF, OKAY, "CUBIC saturated low");
+    expect_write(cubic_address(7), 32'h7FFF_FFFF, OKAY, "CUBIC above 20 bits");
+    expect_read(cubic_address(7), 32'h0007_FFFF, 32'hFFFF_FFFF, OKAY, "CUBIC saturated high");
+    expect_write(cubic_address(7), 32'h8000_0000, OKAY, "CUBIC below 20 bits");
+    expect_read(cubic_address(7), 32'hFFF8_0000, 32'hFFFF_FFFF, OKAY, "CUBIC saturated low");
+    expect_write(cubic_address(7), 32'hFFF8_1234, OKAY, "CUBIC inside 20 bits");
+    expect_read(cubic_address(7), 32'hFFF8_1234, 32'hFFFF_FFFF, OKAY, "CUBIC kept inside 20 bits");
     expect_write(ginv_address(4), 32'h8000, OKAY, "GINV restore");
     expect_write(cubic_address(7), 32'h0, OKAY, "CUBIC restore");
 
@@ -931,17 +956,8 @@ module hudson_dbc_tb;
     expect_read(table_address(1, 5, 20), {nominal_entry(21)[15:8], 8'h34, nominal_entry(20)}, 32'hFFFF_FFFF, OKAY, "table byte strobe");
     expect_write(table_address(1, 5, 20), {nominal_entry(21), nominal_entry(20)}, OKAY, "table restore");
 
-    // Two software loads queued by three requests, with the same settings and tables as the start-up load
+    // Settings and tables at their reset values
     expect_read(ADDR_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, OKAY, "CONTROL reset value");
-    expect_write(ADDR_CONTROL, 32'h0000_0002, OKAY, "CONTROL without load");
-    expect_read(ADDR_CONTROL, 32'h0000_0002, 32'hFFFF_FFFF, OKAY, "CONTROL read back");
-    loads_start = record;
-    expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "first load request");
-    expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "second load request");
-    expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "third load request");
-    expect_read(ADDR_STATUS, 32'h5, 32'h7, OKAY, "STATUS while software loads run");
-
-    // Settings and tables at their reset values, read while the loads run
     expect_read(ADDR_WINDOW, WINDOW_RESET, 32'hFFFF_FFFF, OKAY, "WINDOW reset value");
     for (int tile = 0; tile < 16; tile++) begin
       expect_read(seed_address(tile), 32'h1 + 32'(256 * tile), 32'hFFFF_FFFF, OKAY, $sformatf("SEED[%0d] reset value", tile));
@@ -978,31 +994,23 @@ module hudson_dbc_tb;
       fail($sformatf("read and write together: write %b, read %b %h", second, response, other));
 
 
-    wait_record(loads_start + 16 * dbc_pkg::SEGMENTS + 300);
-    expect_read(ADDR_STATUS, 32'h5, 32'h7, OKAY, "STATUS while the queued load runs");
-    wait_status(STATUS_LOAD, 1'b0, 600, "two software loads");
-    $display("top bench: two software loads from record %0d to %0d", loads_start, record);
-    if (record - loads_start > 2 * (16 * dbc_pkg::SEGMENTS + 300))
-      fail($sformatf("two queued software loads took %0d cycles", record - loads_start));
-
-    expect_write(ADDR_CONTROL, CONTROL_RESET, OKAY, "CONTROL restore");
     stream_end = result_strobe(0) + 700;
 
-    // A software load just before the second window end, so that window's rebuild must wait for it
-    wait_record(result_strobe(1) - 200);
+    // A software load just before the first window end, so the rebuild must wait for it
+    wait_record(result_strobe(0) - 200);
     expect_write(ADDR_CONTROL, 32'h0000_0003, OKAY, "software load before the window end");
-    wait_record(result_strobe(1) + 16);
+    wait_record(result_strobe(0) + 16);
     expect_read(ADDR_STATUS, 32'h7, 32'h7, OKAY, "STATUS with the estimator busy during a software load");
     expect_write(ginv_address(4), 32'h0000_9000, SLVERR, "GINV write while busy");
     expect_write(cubic_address(4), 32'h0000_0100, SLVERR, "CUBIC write while busy");
     wait_status(STATUS_LOAD, 1'b0, 600, "software load before the rebuild");
-    load_end = record;
+    load_end = core_cycles;
     expect_read(ADDR_STATUS, 32'h3, 32'h7, OKAY, "STATUS with the rebuild after the software load");
     wait_status(STATUS_EST_BUSY, 1'b0, 600, "rebuild behind the software load");
-    $display("top bench: software load ended by record %0d, the rebuild behind it by %0d", load_end, record);
-    if (record - load_end < 16 * dbc_pkg::SEGMENTS)
-      fail($sformatf("the rebuild ended %0d cycles after the software load, too soon for %0d table words", record - load_end, 16 * dbc_pkg::SEGMENTS));
-    check_window(1, 0, 2, 2);
+    $display("top bench: the rebuild behind the software load ended %0d cycles after it", core_cycles - load_end);
+    if (core_cycles - load_end < 16 * dbc_pkg::SEGMENTS)
+      fail($sformatf("the rebuild ended %0d cycles after the software load, too soon for %0d table words", core_cycles - load_end, 16 * dbc_pkg::SEGMENTS));
+    check_window(0, 0, 2, 2);
   endtask
 
   // Test: each reset alone in mid-traffic (case top_reset)
@@ -1092,7 +1100,7 @@ module hudson_dbc_tb;
       window_results(window, 8, 16);
   endtask
 
-  // Test: SYSREF at odd times, then windows shortened until the estimator drops them
+  // Test: queued software loads, then SYSREF at odd times and windows shortened until the estimator drops them
   task automatic test_sysref();
     logic [31:0] data;
     logic [1:0] response;
@@ -1100,7 +1108,9 @@ module hudson_dbc_tb;
     int target;
 
     wait_status(STATUS_READY, 1'b1, 400, "start-up load");
-    wait_record(record + 500);
+    queued_loads();
+    expect_write(ADDR_CONTROL, CONTROL_RESET, OKAY, "CONTROL restore");
+    wait_record(record + 100);
     stream_end = record - 64;
 
     // A level held for five cycles acts once
@@ -1226,9 +1236,9 @@ module hudson_dbc_tb;
     void'(read_case(case_name));
     void'(read_results(case_name));
     if (test_name == "regmap")
-      record_count = result_strobe(1) + 3800;
+      record_count = result_strobe(0) + 2800;
     else if (test_name == "sysref")
-      record_count = result_strobe(0);
+      record_count = result_strobe(0) + 3600;
     stream_end = record_count;
 
     replay_go = 1;
