@@ -1,0 +1,243 @@
+============
+Verification
+============
+
+Hudson-DBC is verified at both levels by the sign-off tool and by project
+checks for what the tool does not judge before layout: the scan chains,
+unknown values after reset, the floorplan rules, legal placement and supply
+connection. ``make ci`` runs all of them from a clean checkout, and every
+project check is also run once on a deliberately broken input, which it must
+reject for the right reason.
+
+
+Continuous integration
+======================
+
+``.ci/run`` installs the few packages that a bare machine lacks and calls
+``make ci``. The target runs its steps on ``CI_JOBS`` parallel jobs (3 by
+default), and each step writes its log to ``build/ci/logs/STEP.log``. The
+console shows one line when a step starts and one when it ends, and the last
+40 lines of the log of a step that fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Step
+     - Needs
+     - Runs
+   * - ``bench``
+     - sources
+     - ``make bench``: sign-off lock, design and bench at both levels
+   * - ``mutants``
+     - ``bench``
+     - ``make mutants``: mutant runs of both benches
+   * - ``xcheck``
+     - sources
+     - Reset simulations of both levels, and the broken dither
+   * - ``tile-place``
+     - sources
+     - ``make tile-place``: the tile through placement and its report
+   * - ``tile-checks``
+     - ``tile-place``
+     - Tile floorplan, placement and supply, scan shift
+   * - ``tile-bad``
+     - ``tile-place``
+     - The broken inputs of those checks and of the SLVT count
+   * - ``early-tile``
+     - ``tile-place``
+     - Early sign-off of the placed tile
+   * - ``early-bad``
+     - ``tile-place``
+     - Early sign-off with each broken SDC, in a copy of the project
+   * - ``tile-abstract``
+     - ``tile-place``
+     - ``make tile-abstract``: LEF and slow-corner Liberty of the tile
+   * - ``top-synth``
+     - ``tile-abstract``
+     - ``make top-synth`` on the tile's abstract
+   * - ``early-top``
+     - ``top-synth``
+     - Early sign-off of the top's netlist
+   * - ``top-vt``
+     - ``top-synth``
+     - SLVT share of the top
+   * - ``top-place``
+     - ``top-synth``
+     - ``make top-place`` (only with ``CI_TOP_PLACE=1``)
+   * - ``top-checks``
+     - ``top-place``
+     - ``top-check``, ``top-check-bad``, the placed-top check and its broken
+       input, scan shift of the top (only with ``CI_TOP_PLACE=1``)
+
+The top's placement alone takes about 25 minutes on four threads, which is
+more than the 20 minutes that CI aims at, so ``make ci`` stops at the top's
+netlist. Run ``make ci CI_TOP_PLACE=1`` (about 35 minutes more) before you
+merge a change to the top's floorplan, pins, scan or the tile's size.
+
+The tile flow stages, the signoff runs and the Verilator builds take their
+thread counts from ``TILE_CORES``, ``TOP_CORES``, ``SIGNOFF_CORES`` and four
+Verilator jobs. On a small machine, give ``make ci`` lower values of these and
+of ``CI_JOBS``.
+
+
+Project checks
+==============
+
+Each check has a target of its own, so you can run it by hand once its input
+exists, and a target with the suffix ``-bad`` that runs it on its broken
+input and expects it to fail. The broken inputs are in ``tests/cases``, each
+with a header that names the check it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - Target
+     - What it checks
+     - Broken input
+   * - ``tile-check``
+     - Placed tile: utilization of 60 +- 1% (cells and taps over the core),
+       pin edges and layers of the floorplan plan, east pins level with their
+       west twins and on the same layer, ``clk_core`` within 0.1 um of the
+       centre of the north edge, routing up to M6 (settings, pins and
+       wires), and four chains from ``scan_in[i]`` to ``scan_out[i]`` that
+       hold every scan flip-flop once
+     - ``dbc_tile_bad_floorplan.py`` (decap cells, a moved scan pin, clock
+       pin and sample pin, a cut chain) and ``dbc_tile_bad_settings.mk``
+       (M7)
+   * - ``placed-check``
+     - Legal placement of cells and macros (``check_placement``), every
+       supply pin on a supply net of its kind once the stored connection
+       rules are applied, and each supply grid in one piece
+       (``check_power_grid``)
+     - ``dbc_tile_illegal_macro.py`` (an SRAM over the cells) and
+       ``dbc_tile_open_supply.py`` (no ground rule)
+   * - ``scan-shift-tile``
+     - Placed tile netlist in Icarus with cell models that Yosys builds from
+       the kit's Liberty files: a random pattern shifted into all four
+       chains must come out after each chain's length, inverted once per
+       flip-flop, for 256 bits
+     - ``dbc_tile_scan_enable_tie.py`` (one flip-flop's ``SE`` tied low)
+   * - ``xcheck-tile``, ``xcheck-top``
+     - Four-state Icarus simulation of the RTL with every input but the
+       clocks and resets at 0: no control output may be unknown from the
+       last reset cycle on
+     - ``dbc_dither_unreset.sv`` (the LFSR state without reset)
+   * - ``early-tile``, ``early-top``
+     - Sign-off early run: SDC, constrained endpoints, exceptions, taps
+     - ``dbc_tile_unconstrained.patch`` (no output delay on
+       ``sample_out``), ``dbc_tile_unmatched.patch`` (an input delay on a
+       mistyped port)
+   * - ``vt-share-top``
+     - At most 32% SLVT cells in the top's netlist (the tile flow counts
+       the tile's own at synthesis and placement)
+     - ``slvt_heavy.v``
+   * - ``top-placed-check``
+     - Placed top: the pins of every link between neighbouring tiles at one
+       offset in their tiles and level across a channel, channels between
+       tiles at most 10 um, the tiles' size equal to the placed tile's, and
+       the tile's utilization
+     - ``hudson_dbc_bad_tiles.py`` (one tile moved)
+   * - ``scan-shift-top``
+     - Placed top netlist in Verilator with the placed tile netlist in every
+       tile, built once as a hierarchical block: all ten chains, the eight
+       through the tiles (about 9,600 flip-flops each) and the hub's chains 8 and
+       9. ``scan-shift-hub`` runs the hub's chains alone with the tiles left
+       empty
+     - as ``scan-shift-tile``
+   * - ``top-check``
+     - The top's floorplan and hub scan (``scripts/check_floorplan.py``)
+     - ``top-check-bad``
+
+The four faults that the tile's flow through placement must not pass are
+each caught by one of these checks, because the flow itself stops on none of
+them. An unconstrained endpoint fails the early run's ``constrained`` check,
+and a constraint that matches nothing fails its ``sdc`` check on the read.
+``check_placement`` in ``placed-check`` finds an illegal macro, and the supply
+count finds an unconnected supply. The flow's detailed placement runs
+``check_placement`` too, but the platform's power grid step has its own grid
+check turned off.
+
+The scan flip-flops (``SDFH``) have only a ``QN`` output, so a chain of n
+flip-flops inverts n times. The clock gate's Liberty view has no function,
+so the simulations use the behavioural model in
+``tests/models/ICGx1_ASAP7_75t_R.v``, and the tables' SRAMs use the models
+beside it.
+
+Cells that placement repair adds stay off the supply nets until the flow's
+final ``global_connect``, so ``placed-check`` applies the stored rules in
+memory and reports how many pins they connect (1,532 in the placed tile).
+
+
+Results
+=======
+
+``make ci`` was timed once on a fresh clone of the repository with the
+uncommitted files of the working tree laid over it, ``build`` as a plain
+folder and an empty ``HOME``, on three jobs with ``SIGNOFF_CORES=2`` and
+four threads for each flow stage. It took 23 minutes and failed on two
+steps, the top's bench and the top's reset simulation. The mutant step did
+not run, because it waits for the benches. Every layout step passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Step
+     - Time (s)
+     - Result
+   * - ``tile-place``
+     - 703
+     - Passed: 19,683 cells, 4,805 scan flip-flops, 59.7% utilization
+   * - ``tile-checks``
+     - 149
+     - Passed: four chains of 1,201 or 1,202 flip-flops, 1,027 bits
+       shifted through them
+   * - ``tile-bad``
+     - 184
+     - Every broken input rejected
+   * - ``early-tile``
+     - 162
+     - Passed (``SIGNOFF PARTIAL``)
+   * - ``early-bad``
+     - 209
+     - Both broken SDC files rejected (``constrained`` and ``sdc``)
+   * - ``tile-abstract``
+     - 28
+     - Passed
+   * - ``top-synth``
+     - 329
+     - Passed
+   * - ``top-vt``
+     - 0
+     - Passed: 10.3% SLVT cells in the top's netlist
+   * - ``early-top``
+     - 161
+     - Passed (``SIGNOFF PARTIAL``). The tile has no Liberty view in the
+       top's configuration yet, so paths into the tiles are not judged
+   * - ``bench``
+     - 297
+     - Failed: top run ``test=sysref`` counts two re-phasings where the
+       bench plans one. The tile's bench passed
+   * - ``xcheck``
+     - 194
+     - Failed: ``s_axi_bresp`` and ``s_axi_rresp`` are unknown after the
+       reset, because ``dbc_axi_regs`` loads them only when it answers. The
+       tile passed
+
+In an earlier run of the same steps, the mutants of the tile passed (29 of
+30 over all modules and 17 of 20 in control logic caught, the survivors all
+in the table's write enables), and those of the top are open, as
+``tb/pending`` lists, because the top's workload run does not yet pass on
+the RTL as Yosys reads it.
+
+The top was placed once on four threads in 26 minutes (floorplan and
+placement), and ``make top-check top-check-bad top-placed-check
+top-placed-check-bad scan-shift-top`` was run on it. The floorplan check
+passed with its bad cases rejected, and all ten scan chains passed the
+shift simulation through the 16 tiles in 10 minutes. The placed-top check
+failed on the channels: 17 of the 22 channels between tiles are 10.026 or
+10.032 um wide, above the 10 um limit, because the slot origins are rounded
+to the nearest 0.048 and 0.192 um instead of downwards. The tile pins of all
+756 links between neighbouring tiles line up.
