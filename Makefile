@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 include flow/dbc_tile.mk
 include flow/hudson_dbc.mk
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help cases bench mutants early check-floorplan check-faults ci signoff clean
