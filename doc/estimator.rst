@@ -102,7 +102,10 @@ The top correlation word contributes its bits [7:0] (sign-extended) and the
 upper count word its bits [8:0]. The residue is the correlation minus its
 value for an exact inverse, so it stays small when the loop has settled and
 its truncation then costs nothing. The store holds 100 bits per tile, 800
-flip-flops per channel.
+flip-flops per channel. Each count has an 8-deep column, and each amplitude
+has a 16-deep residue column that holds amplifier 1 and amplifier 2 of each
+tile in turn, so the column heads always belong to the amplifier that the
+solve takes next.
 
 Ratio division
 --------------
@@ -296,7 +299,9 @@ Within one slot the dividers take cycles 1 to 19 for the slot's amplifier.
 The multipliers make three products each, in cycles 1 to 8, 10 to 17 and
 19 to 26: the gain products of the previous amplifier of both channels,
 its two cubic products, and ``ginv``\ :sup:`2` of the slot's amplifier of
-both channels. The new state is formed in cycle 30 and written in cycle 31.
+both channels. The unclamped new state is formed in cycle 29 from the ring
+entry two places behind the head, and it is clamped as it is written in
+cycle 31.
 The solve therefore stays below its 600-cycle budget with 39 cycles to
 spare. At 96 segments the whole window takes 2,561 of the 4,096 cycles of
 the shortest window. A window that ends while a software load holds the
@@ -481,7 +486,7 @@ Implementation
      - Snapshot compression and store, state ring, dividers and update,
        table rebuild, items and SRAM words of one channel
    * - ``dbc_est_column``
-     - One 8-deep field of the snapshot store behind a clock gate
+     - One field of the snapshot store (8 or 16 deep) behind a clock gate
    * - ``dbc_est_divider``
      - Restoring divider for one ratio error
    * - ``dbc_est_multiplier``
@@ -489,14 +494,26 @@ Implementation
    * - ``dbc_est_difference``
      - Table set-up and difference engine
 
-The snapshot store, the state ring and the difference engine are behind
-``dbc_clock_gate`` instances, so their flip-flops need no enable
-multiplexers. The sequencer decodes its strobes one cycle ahead and
-registers them, and the difference engine registers its set-up controls
-once more beside each register, so no strobe drives a long net into an
-adder. The long carry chains of the difference engine (up to 36 bits) are
-the critical paths of the estimator. Each engine adder forms the upper half
-of its sum for both carries and selects one with the carry of the lower
-half, and the residue subtraction does the same for its top byte. These
-adders need prefix carry trees in synthesis; mapped to rippling full-adder
-cells they miss the clock period by far.
+The snapshot store, the state ring, the difference engine, the dividers,
+the multipliers, the SRAM word and the registers that load once per slot
+or amplifier are behind ``dbc_clock_gate`` instances, so their flip-flops
+need no enable multiplexers. The second multiplier is clocked only during
+the solve, because the rebuild uses the first one alone. The sequencer
+decodes its strobes one cycle ahead and registers them.
+
+Each order of the difference engine keeps its own set-up flags, decoded two
+cycles ahead from ``start_early`` and ``setup_early``. Every flag depends on
+its own state, so synthesis cannot merge the twelve copies into one
+flip-flop with a fan-out of several hundred. During set-up a register holds
+floor(D\ :sub:`i` / 2) and, in a separate flip-flop, the LSB of
+D\ :sub:`i`, and the halving is applied at the register input, so the
+adder's first operand is the register itself. Each divider keeps its own
+phase flag in the same way, which works because every load of a divider
+follows an idle cycle.
+
+The long carry chains of the difference engine (up to 35 bits) are the
+critical paths of the estimator. Each engine adder forms the upper half of
+its sum for both carries and selects one with the carry of the lower half,
+and the residue subtraction does the same for its top byte. These adders
+need prefix carry trees in synthesis; mapped to rippling full-adder cells
+they miss the clock period by far.

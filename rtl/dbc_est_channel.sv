@@ -18,20 +18,20 @@ module dbc_est_channel
   input  logic [3:0]                   head,
 
   input  logic                         stage1_load,
-  input  logic                         stage1_odd,
   input  logic                         divide_step,
   input  logic                         stage2_load,
   input  logic                         errors_capture,
   input  logic                         prepare,
   input  logic                         update,
-  input  logic                         pop,
+  input  logic                         pop_residue,
+  input  logic                         pop_count,
 
   input  logic                         rebuild,
   input  logic                         prefetch,
   input  logic                         setup_load,
   input  logic                         setup_step,
-  input  logic                         setup_step_next,
-  input  logic                         setup_first_next,
+  input  logic                         setup_early,
+  input  logic                         start_early,
   input  logic                         setup_last_next,
   input  logic                         emit,
   input  logic                         item_enable,
@@ -45,6 +45,7 @@ module dbc_est_channel
   output logic signed [20:0]           error_sum,
   output logic signed [20:0]           error_difference,
   output logic [15:0]                  prefetch_magnitude,
+  output logic [17:0]                  prefetch_triple,
   input  logic signed [20:0]           gain_product,
   input  logic signed [20:0]           cubic_product,
   input  logic [15:0]                  square_value,
@@ -118,16 +119,14 @@ module dbc_est_channel
   logic [3:0] count_pushed_shift;
   logic [3:0] shift1;
   logic [3:0] shift2;
-  logic residue_second;
   logic signed [40:0] residue_full;
   logic residue_pending;
-  logic [1:0] residue_column;
+  logic residue_column;
   logic residue_last;
 
   assign word = snap_index_q[3:0];
   assign count_pushed = (word == 4'd2) ? count1 : count2;
   assign count_pushed_shift = count_shift(count_pushed);
-  assign residue_second = (word == 4'd9) || (word == 4'd15);
 
   always_ff @(posedge clk) begin
     if (snap_valid_q) begin
@@ -171,7 +170,7 @@ module dbc_est_channel
 
   always_ff @(posedge clk) begin
     residue_full <= {residue_high[residue_low[32]], residue_low[31:0]};
-    residue_column <= {word == 4'd12 || word == 4'd15, residue_second};
+    residue_column <= (word == 4'd9) || (word == 4'd15);
     residue_last <= (word == 4'd15) && (snap_index_q[6:4] == 3'd7);
   end
 
@@ -197,23 +196,24 @@ module dbc_est_channel
   logic signed [RESIDUE_BITS-1:0] residue_kept;
   logic [KEEP_BITS-1:0] count_kept;
 
-  assign residue_shift = residue_column[0] ? shift2 : shift1;
+  assign residue_shift = residue_column ? shift2 : shift1;
   assign residue_upper = ~41'(0) << (RESIDUE_BITS - 1 + 32'(residue_shift));
   assign residue_overflow = |((residue_full ^ {41{residue_full[40]}}) & residue_upper);
   assign residue_shifted = RESIDUE_BITS'(residue_full >>> residue_shift);
   assign residue_kept = !residue_overflow ? residue_shifted
                       : residue_full[40] ? -20'sh80000 : 20'sh7FFFF;
 
-  // Share one count shifter, count 1 goes in at word 2 and count 2 at word 4
+  // Share one count shifter with the registered shifts, count 1 goes in at word 3 and count 2 at word 5
   assign count_kept = KEEP_BITS'(count_pushed >> count_pushed_shift);
 
-  // Snapshot store, one column per field, tile 0 at the head
+  // Snapshot store, one column per field, tile 0 at the head; the residue columns hold amplifier 1 and 2 of
+  // each tile in turn, so the head always belongs to the amplifier in the dividers
   logic push_count1;
   logic push_count2;
-  logic [3:0] push_residue;
+  logic [1:0] push_residue;
   logic [KEEP_BITS-1:0] head_count1;
   logic [KEEP_BITS-1:0] head_count2;
-  logic signed [RESIDUE_BITS-1:0] head_residue [4];
+  logic signed [RESIDUE_BITS-1:0] head_residue [2];
 
   assign push_count1 = snap_valid_q && (word == 4'd2);
   assign push_count2 = snap_valid_q && (word == 4'd4);
@@ -221,7 +221,7 @@ module dbc_est_channel
   dbc_est_column #(.WIDTH(KEEP_BITS)) u_count1 (
     .clk      (clk),
     .test_mode(test_mode),
-    .shift    (push_count1 || pop),
+    .shift    (push_count1 || pop_count),
     .data_in  (count_kept),
     .head     (head_count1)
   );
@@ -229,19 +229,19 @@ module dbc_est_channel
   dbc_est_column #(.WIDTH(KEEP_BITS)) u_count2 (
     .clk      (clk),
     .test_mode(test_mode),
-    .shift    (push_count2 || pop),
+    .shift    (push_count2 || pop_count),
     .data_in  (count_kept),
     .head     (head_count2)
   );
 
-  // Residue columns: amp 1 A1, amp 1 A2, amp 2 A1, amp 2 A2
-  for (genvar c = 0; c < 4; c++) begin : g_residue
-    assign push_residue[c] = residue_pending && (residue_column == 2'(c));
+  // Residue columns: A1 and A2
+  for (genvar c = 0; c < 2; c++) begin : g_residue
+    assign push_residue[c] = residue_pending && (residue_column == 1'(c));
 
-    dbc_est_column #(.WIDTH(RESIDUE_BITS)) u_column (
+    dbc_est_column #(.WIDTH(RESIDUE_BITS), .DEPTH(2 * TILES_PER_CHANNEL)) u_column (
       .clk      (clk),
       .test_mode(test_mode),
-      .shift    (push_residue[c] || pop),
+      .shift    (push_residue[c] || pop_residue),
       .data_in  (residue_kept),
       .head     (head_residue[c])
     );
@@ -281,21 +281,23 @@ module dbc_est_channel
   logic [15:0] prefetch_cubic;
 
   dbc_est_divider #(.AMPLITUDE(DITHER_A1)) u_divider1 (
-    .clk     (clk),
-    .load    (stage1_load),
-    .step    (divide_step),
-    .residue (stage1_odd ? head_residue[2] : head_residue[0]),
-    .count   (head_count1),
-    .quotient(error1)
+    .clk      (clk),
+    .test_mode(test_mode),
+    .load     (stage1_load),
+    .step     (divide_step),
+    .residue  (head_residue[0]),
+    .count    (head_count1),
+    .quotient (error1)
   );
 
   dbc_est_divider #(.AMPLITUDE(DITHER_A2)) u_divider2 (
-    .clk     (clk),
-    .load    (stage1_load),
-    .step    (divide_step),
-    .residue (stage1_odd ? head_residue[3] : head_residue[1]),
-    .count   (head_count2),
-    .quotient(error2)
+    .clk      (clk),
+    .test_mode(test_mode),
+    .load     (stage1_load),
+    .step     (divide_step),
+    .residue  (head_residue[1]),
+    .count    (head_count2),
+    .quotient (error2)
   );
 
   always_ff @(posedge clk) begin
@@ -308,49 +310,66 @@ module dbc_est_channel
   end
 
   // Hold sum and difference of the settled ratio errors for the next slot's products
-  always_ff @(posedge clk) begin
-    if (errors_capture) begin
-      error_sum <= 21'(error1) + 21'(error2);
-      error_difference <= 21'(error2) - 21'(error1);
-    end
+  logic errors_clk;
+
+  dbc_clock_gate u_errors_gate (
+    .clk        (clk),
+    .enable     (errors_capture),
+    .test_enable(test_mode),
+    .gated_clk  (errors_clk)
+  );
+
+  always_ff @(posedge errors_clk) begin
+    error_sum <= 21'(error1) + 21'(error2);
+    error_difference <= 21'(error2) - 21'(error1);
   end
 
   // Keep the ginv of the amplifier whose errors are in the dividers
-  always_ff @(posedge clk) begin
-    if (stage1_load) begin
-      gain_multiplier <= head_ginv;
-    end
+  logic gain_clk;
+
+  dbc_clock_gate u_gain_gate (
+    .clk        (clk),
+    .enable     (stage1_load),
+    .test_enable(test_mode),
+    .gated_clk  (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    gain_multiplier <= head_ginv;
   end
 
-  // Give |K| of the next amplifier to rebuild for its square
-  assign prefetch_magnitude = prefetch_cubic[15] ? 16'(-prefetch_cubic) : prefetch_cubic;
+  // Give 3|K| of the next amplifier to rebuild for its square
+  assign prefetch_triple = 18'(prefetch_magnitude) + 18'({prefetch_magnitude, 1'b0});
 
-  // Apply the steps to the entry that reaches the head next cycle, and clamp
-  logic signed [21:0] ginv_updated;
+  // Apply the steps to the entry that reaches the head in two cycles; the sums are clamped when written
   logic signed [23:0] cubic_step;
-  logic signed [24:0] cubic_updated;
+  logic signed [21:0] ginv_prepared;
+  logic signed [24:0] cubic_prepared;
   logic [19:0] ginv_clamped;
   logic signed [19:0] cubic_clamped;
 
-  assign ginv_updated = $signed({2'b00, ring_ginv[1]}) - 22'(gain_product >>> (GAIN_STEP_SHIFT + 1));
   assign cubic_step = (24'(cubic_product) <<< 3) >>> CUBIC_STEP_SHIFT;
-  assign cubic_updated = 25'(ring_cubic[1]) + 25'(cubic_step);
-  assign ginv_clamped = (ginv_updated < $signed({2'b00, GINV_STATE_MIN})) ? GINV_STATE_MIN
-                      : (ginv_updated > 22'sh0FFFFF) ? 20'hFFFFF
-                      : ginv_updated[19:0];
-  assign cubic_clamped = (cubic_updated > 25'(CUBIC_MAX)) ? CUBIC_MAX
-                       : (cubic_updated < 25'(CUBIC_MIN)) ? CUBIC_MIN
-                       : cubic_updated[19:0];
 
-  logic [19:0] ginv_prepared;
-  logic signed [19:0] cubic_prepared;
+  logic prepare_clk;
 
-  always_ff @(posedge clk) begin
-    if (prepare) begin
-      ginv_prepared <= ginv_clamped;
-      cubic_prepared <= cubic_clamped;
-    end
+  dbc_clock_gate u_prepare_gate (
+    .clk        (clk),
+    .enable     (prepare),
+    .test_enable(test_mode),
+    .gated_clk  (prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk) begin
+    ginv_prepared <= $signed({2'b00, ring_ginv[2]}) - 22'(gain_product >>> (GAIN_STEP_SHIFT + 1));
+    cubic_prepared <= 25'(ring_cubic[2]) + 25'(cubic_step);
   end
+
+  assign ginv_clamped = (ginv_prepared < $signed({2'b00, GINV_STATE_MIN})) ? GINV_STATE_MIN
+                      : (ginv_prepared > 22'sh0FFFFF) ? 20'hFFFFF
+                      : ginv_prepared[19:0];
+  assign cubic_clamped = (cubic_prepared > 25'(CUBIC_MAX)) ? CUBIC_MAX
+                       : (cubic_prepared < 25'(CUBIC_MIN)) ? CUBIC_MIN
+                       : cubic_prepared[19:0];
 
   // Write the head entry: nominal, update, register write or unchanged
   logic [19:0] access_ginv;
@@ -368,8 +387,8 @@ module dbc_est_channel
       next_ginv_state = GINV_STATE_NOMINAL;
       next_cubic_state = '0;
     end else if (update && !skip2) begin
-      next_ginv_state = ginv_prepared;
-      next_cubic_state = cubic_prepared;
+      next_ginv_state = ginv_clamped;
+      next_cubic_state = cubic_clamped;
     end else if (access_write && !access_cubic) begin
       next_ginv_state = access_ginv;
     end else if (access_write && access_cubic) begin
@@ -380,11 +399,19 @@ module dbc_est_channel
   // Pick up K and ginv of the next amplifier to rebuild
   logic [15:0] prefetch_ginv;
 
-  always_ff @(posedge clk) begin
-    if (prefetch) begin
-      prefetch_cubic <= ring_cubic[0][19:4];
-      prefetch_ginv <= head_ginv;
-    end
+  logic prefetch_clk;
+
+  dbc_clock_gate u_prefetch_gate (
+    .clk        (clk),
+    .enable     (prefetch),
+    .test_enable(test_mode),
+    .gated_clk  (prefetch_clk)
+  );
+
+  always_ff @(posedge prefetch_clk) begin
+    prefetch_cubic <= ring_cubic[0][19:4];
+    prefetch_magnitude <= ring_cubic[0][19] ? 16'(-ring_cubic[0][19:4]) : ring_cubic[0][19:4];
+    prefetch_ginv <= head_ginv;
   end
 
   // Table set-up bits, LSB first
@@ -414,8 +441,8 @@ module dbc_est_channel
     .clk             (clk),
     .test_mode       (test_mode),
     .enable          (rebuild),
-    .setup_next      (setup_step_next),
-    .setup_first_next(setup_first_next),
+    .setup_early     (setup_early),
+    .start_early     (start_early),
     .setup_last_next (setup_last_next),
     .cubic_bit_next  (cubic_bit_next),
     .quintic_bit_next(quintic_bit_next),
@@ -440,10 +467,17 @@ module dbc_est_channel
   end
 
   // Collect ENTRIES_PER_WORD entries into one SRAM word
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      sram_wdata <= {entry, sram_wdata[SRAM_WIDTH-1:16]};
-    end
+  logic word_clk;
+
+  dbc_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (emit),
+    .test_enable(test_mode),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    sram_wdata <= {entry, sram_wdata[SRAM_WIDTH-1:16]};
   end
 
   // Read a ginv for the software load

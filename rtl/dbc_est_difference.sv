@@ -6,8 +6,8 @@ module dbc_est_difference
   input  logic               clk,
   input  logic               test_mode,
   input  logic               enable,
-  input  logic               setup_next,
-  input  logic               setup_first_next,
+  input  logic               setup_early,
+  input  logic               start_early,
   input  logic               setup_last_next,
   input  logic               cubic_bit_next,
   input  logic               quintic_bit_next,
@@ -99,29 +99,27 @@ module dbc_est_difference
     localparam longint LINEAR = linear_constant(i);
     localparam int W = WIDTH[i];
 
-    logic setup;
-    logic zero;
+    logic setup_coming;
+    logic start_coming;
     logic last;
     logic cubic_bit;
     logic quintic_bit;
     logic signed [W:0] term;
     logic signed [W-1:0] value;
-    logic signed [W-1:0] half;
-    logic signed [W-1:0] first;
+    logic value_lsb;
     logic signed [W-1:0] second;
     logic carry;
-    // The LSB of the total only carries the carry input
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [W:0] total;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [W-1:0] total;
 
-    // Register the set-up controls next to each order to keep their fan-out local
+    // Give every order its own set-up flags, decoded two cycles ahead; each flag holds its own state, so
+    // synthesis keeps one set per order and no control net fans out to more than one adder. The term bits
+    // are zero outside set-up.
     always_ff @(posedge clk) begin
-      setup <= setup_next;
-      zero <= setup_next && setup_first_next;
-      last <= setup_last_next;
-      cubic_bit <= cubic_bit_next;
-      quintic_bit <= quintic_bit_next;
+      setup_coming <= (start_early && !setup_coming) || (setup_coming && setup_early);
+      start_coming <= start_early && !setup_coming;
+      last <= setup_coming && setup_last_next;
+      cubic_bit <= setup_coming && cubic_bit_next;
+      quintic_bit <= setup_coming && quintic_bit_next;
     end
 
     // Select the set-up term for this bit of K and of 3K^2
@@ -138,35 +136,46 @@ module dbc_est_difference
       endcase
     end
 
-    // Set-up halves (value + term) as value/2 + term/2 + carry, so no shifter follows the adder
+    // Set-up halves (D + term) as D/2 + term/2 + carry; the register already holds D/2 and the LSB of D
     if (i < ORDERS - 1) begin : g_chain
       localparam int GAP = FRACTION[i + 1] - FRACTION[i];
 
+      logic setup;
+
+      always_ff @(posedge clk) begin
+        setup <= setup_coming;
+      end
+
       // Add the next difference at this order's LSB, rounded half up through the carry input
       assign second = setup ? term[W:1] : W'(g_order[i + 1].value >>> GAP);
-      assign carry = setup ? (!zero && value[0] && term[0]) : g_order[i + 1].value[GAP - 1];
+      assign carry = setup ? (value_lsb && term[0]) : g_order[i + 1].value[GAP - 1];
     end else begin : g_top
-      assign second = setup ? term[W:1] : '0;
-      assign carry = setup && !zero && value[0] && term[0];
+      assign second = term[W:1];
+      assign carry = value_lsb && term[0];
     end
-
-    assign half = value >>> 1;
-    assign first = !setup ? value : zero ? '0 : half;
 
     // Split the carry chain: the upper half is formed for both carries and selected by the lower half
     localparam int LOW = W / 2;
 
-    logic [LOW+1:0] low_total;
+    logic [LOW:0] low_total;
     logic [W-LOW-1:0] high_plain;
     logic [W-LOW-1:0] high_plus;
 
-    assign low_total = {1'b0, first[LOW-1:0], 1'b1} + {1'b0, second[LOW-1:0], carry};
-    assign high_plain = first[W-1:LOW] + second[W-1:LOW];
-    assign high_plus = first[W-1:LOW] + second[W-1:LOW] + 1'b1;
-    assign total = {low_total[LOW+1] ? high_plus : high_plain, low_total[LOW:0]};
+    assign low_total = {1'b0, value[LOW-1:0]} + {1'b0, second[LOW-1:0]} + (LOW + 1)'(carry);
+    assign high_plain = value[W-1:LOW] + second[W-1:LOW];
+    assign high_plus = value[W-1:LOW] + second[W-1:LOW] + 1'b1;
+    assign total = {low_total[LOW] ? high_plus : high_plain, low_total[LOW-1:0]};
 
+    // Store D for an advance, or D/2 and its LSB for a set-up step, so no multiplexer precedes the adder
     always_ff @(posedge engine_clk) begin
-      value <= total[W:1];
+      if (!setup_coming) begin
+        value <= total;
+      end else if (start_coming) begin
+        value <= '0;
+      end else begin
+        value <= total >>> 1;
+      end
+      value_lsb <= setup_coming && !start_coming && total[0];
     end
   end
 

@@ -4,6 +4,7 @@ module dbc_est_divider #(
   parameter int AMPLITUDE = 1536
 ) (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               load,
   input  logic               step,
   input  logic signed [19:0] residue,
@@ -54,14 +55,43 @@ module dbc_est_divider #(
   assign shifted = {remainder, bits[STEPS-1]};
   assign trial = shifted - {1'b0, divisor};
 
+  // Clock the divider only to load and to step
+  logic load_clk;
+  logic run_clk;
+
+  dbc_clock_gate u_load_gate (
+    .clk        (clk),
+    .enable     (load),
+    .test_enable(test_mode),
+    .gated_clk  (load_clk)
+  );
+
+  dbc_clock_gate u_run_gate (
+    .clk        (clk),
+    .enable     (load || step),
+    .test_enable(test_mode),
+    .gated_clk  (run_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    divisor <= divisor_next;
+    negative <= residue[19];
+    overflow <= COMPARE_BITS'(numerator >> STEPS) >= COMPARE_BITS'(divisor_next);
+  end
+
+  // Mark the steps after a load; every load follows an idle cycle. The flag holds its own state, so each
+  // divider keeps its own copy and the load strobe does not fan out to all of them.
+  logic started;
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      divisor <= divisor_next;
+    started <= load || (started && step);
+  end
+
+  always_ff @(posedge run_clk) begin
+    if (!started) begin
       remainder <= DIVISOR_BITS'(numerator >> STEPS);
       bits <= numerator[STEPS-1:0];
-      negative <= residue[19];
-      overflow <= COMPARE_BITS'(numerator >> STEPS) >= COMPARE_BITS'(divisor_next);
-    end else if (step) begin
+    end else begin
       remainder <= trial[DIVISOR_BITS] ? shifted[DIVISOR_BITS-1:0] : trial[DIVISOR_BITS-1:0];
       bits <= {bits[STEPS-2:0], ~trial[DIVISOR_BITS]};
     end

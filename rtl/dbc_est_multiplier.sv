@@ -4,6 +4,7 @@ module dbc_est_multiplier #(
   parameter int WIDTH = 21
 ) (
   input  logic                    clk,
+  input  logic                    test_mode,
   input  logic                    load,
   input  logic                    step,
   input  logic [15:0]             multiplier,
@@ -35,13 +36,34 @@ module dbc_est_multiplier #(
     assign sum_half[n + 1] = full_sum[n] >> 1;
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the multiplier only to load and to step
+  logic load_clk;
+  logic run_clk;
+
+  dbc_clock_gate u_load_gate (
+    .clk        (clk),
+    .enable     (load),
+    .test_enable(test_mode),
+    .gated_clk  (load_clk)
+  );
+
+  dbc_clock_gate u_run_gate (
+    .clk        (clk),
+    .enable     (load || step),
+    .test_enable(test_mode),
+    .gated_clk  (run_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    operand <= multiplicand ^ BIAS;
+  end
+
+  always_ff @(posedge run_clk) begin
     if (load) begin
       bits <= multiplier;
-      operand <= multiplicand ^ BIAS;
       sum_vector <= BIAS;
       carry_vector <= '0;
-    end else if (step) begin
+    end else begin
       bits <= bits >> 2;
       sum_vector <= sum_half[2];
       carry_vector <= carry_half[2];

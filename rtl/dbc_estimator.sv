@@ -186,16 +186,18 @@ module dbc_estimator
   logic errors_capture_next;
   logic prepare_next;
   logic update_next;
-  logic pop_next;
+  logic pop_residue_next;
+  logic pop_count_next;
 
   assign solving = state == S_SOLVE;
   assign stage1_load_next = solving && cycle == 7'd0 && slot < 5'(SLOTS - 1);
   assign stage2_load_next = solving && cycle == 7'd0 && slot != 5'd0;
   assign divide_step_next = solving && cycle >= 7'd1 && cycle <= 7'(DIVIDE_STEPS);
   assign errors_capture_next = solving && cycle == 7'(SLOT_CYCLES - 1);
-  assign prepare_next = solving && cycle == 7'd30 && slot != 5'd0;
+  assign prepare_next = solving && cycle == 7'd29 && slot != 5'd0;
   assign update_next = solving && cycle == 7'd31 && slot != 5'd0;
-  assign pop_next = solving && cycle == 7'd1 && slot[0];
+  assign pop_residue_next = solving && cycle == 7'd1 && slot < 5'(SLOTS - 1);
+  assign pop_count_next = solving && cycle == 7'd1 && slot[0];
 
   // Rebuild strobes, decoded one cycle ahead
   logic rebuilding;
@@ -211,6 +213,13 @@ module dbc_estimator
   assign setup_load_next = rebuilding && !pre && cycle == 7'd0;
   assign setup_step_next = rebuilding && !pre && cycle >= 7'd1 && cycle <= 7'(SETUP_END);
   assign emit_next = rebuilding && !pre && cycle > 7'(SETUP_END);
+
+  // Set-up steps decoded two cycles ahead for the difference engines; no period is shorter than a set-up
+  logic setup_early;
+  logic start_early;
+
+  assign setup_early = rebuilding && !pre && cycle < 7'(SETUP_END);
+  assign start_early = rebuilding && !pre && cycle == 7'd0;
 
   // Product uses, 9 cycles each: three per solve slot, then one per channel for 3K^2 while rebuilding
   logic product_load_next;
@@ -242,13 +251,13 @@ module dbc_estimator
 
   logic ring_init;
   logic stage1_load;
-  logic stage1_odd;
   logic stage2_load;
   logic divide_step;
   logic errors_capture;
   logic prepare;
   logic update;
-  logic pop;
+  logic pop_residue;
+  logic pop_count;
   logic engine_run;
   logic prefetch;
   logic setup_load;
@@ -259,6 +268,8 @@ module dbc_estimator
   logic [6:0] entry_index;
   logic product_load;
   logic product_step;
+  logic second_load;
+  logic second_step;
   logic product_capture;
   logic [1:0] load_use;
   logic [1:0] capture_use;
@@ -272,7 +283,8 @@ module dbc_estimator
       errors_capture <= 1'b0;
       prepare <= 1'b0;
       update <= 1'b0;
-      pop <= 1'b0;
+      pop_residue <= 1'b0;
+      pop_count <= 1'b0;
       engine_run <= 1'b0;
       prefetch <= 1'b0;
       setup_load <= 1'b0;
@@ -281,6 +293,8 @@ module dbc_estimator
       item_enable <= 1'b0;
       product_load <= 1'b0;
       product_step <= 1'b0;
+      second_load <= 1'b0;
+      second_step <= 1'b0;
       product_capture <= 1'b0;
     end else begin
       ring_init <= state == S_INIT;
@@ -290,7 +304,8 @@ module dbc_estimator
       errors_capture <= errors_capture_next;
       prepare <= prepare_next;
       update <= update_next;
-      pop <= pop_next;
+      pop_residue <= pop_residue_next;
+      pop_count <= pop_count_next;
       engine_run <= rebuilding;
       prefetch <= prefetch_next;
       setup_load <= setup_load_next;
@@ -299,9 +314,10 @@ module dbc_estimator
       item_enable <= rebuilding && !pre;
       product_load <= product_load_next;
       product_step <= product_step_next;
+      second_load <= solving && product_load_next;
+      second_step <= solving && product_step_next;
       product_capture <= product_capture_next;
     end
-    stage1_odd <= slot[0];
     amp_index <= amp;
     entry_index <= cycle - 7'(SETUP_END + 1);
     load_use <= load_use_next;
@@ -313,6 +329,7 @@ module dbc_estimator
   logic signed [20:0] error_sum [2];
   logic signed [20:0] error_difference [2];
   logic [15:0] prefetch_magnitude [2];
+  logic [17:0] prefetch_triple [2];
   logic signed [20:0] gain_product [2];
   logic signed [20:0] cubic_product [2];
   logic [15:0] square_value [2];
@@ -322,19 +339,16 @@ module dbc_estimator
   logic signed [20:0] second_multiplicand;
   logic signed [20:0] first_product;
   logic signed [20:0] second_product;
-  logic [15:0] rebuild_magnitude;
 
   // Select the operands: (1) sigma*g A, g^2 A, g^2 B or 3K^2 A, B; (2) sigma*g B, delta*g^2 A, delta*g^2 B
-  assign rebuild_magnitude = prefetch_magnitude[load_use[0]];
-
   always_comb begin
     first_multiplier = gain_multiplier[0];
     first_multiplicand = error_sum[0];
     second_multiplier = gain_multiplier[1];
     second_multiplicand = error_sum[1];
     if (engine_run) begin
-      first_multiplier = rebuild_magnitude;
-      first_multiplicand = 21'(rebuild_magnitude) + 21'({rebuild_magnitude, 1'b0});
+      first_multiplier = prefetch_magnitude[load_use[0]];
+      first_multiplicand = 21'(prefetch_triple[load_use[0]]);
     end else if (load_use == 2'd1) begin
       first_multiplicand = 21'(gain_multiplier[0]);
       second_multiplier = square_value[0];
@@ -349,6 +363,7 @@ module dbc_estimator
 
   dbc_est_multiplier #(.WIDTH(21)) u_first (
     .clk         (clk_core),
+    .test_mode   (test_mode),
     .load        (product_load),
     .step        (product_step),
     .multiplier  (first_multiplier),
@@ -358,8 +373,9 @@ module dbc_estimator
 
   dbc_est_multiplier #(.WIDTH(21)) u_second (
     .clk         (clk_core),
-    .load        (product_load),
-    .step        (product_step),
+    .test_mode   (test_mode),
+    .load        (second_load),
+    .step        (second_step),
     .multiplier  (second_multiplier),
     .multiplicand(second_multiplicand),
     .product     (second_product)
@@ -436,19 +452,19 @@ module dbc_estimator
       .ring_init      (ring_init),
       .head           (head),
       .stage1_load    (stage1_load),
-      .stage1_odd     (stage1_odd),
       .divide_step    (divide_step),
       .stage2_load    (stage2_load),
       .errors_capture (errors_capture),
       .prepare        (prepare),
       .update         (update),
-      .pop            (pop),
+      .pop_residue    (pop_residue),
+      .pop_count      (pop_count),
       .rebuild        (engine_run),
       .prefetch       (prefetch),
       .setup_load     (setup_load),
       .setup_step     (setup_step),
-      .setup_step_next (setup_step_next),
-      .setup_first_next(setup_step_next && cycle == 7'd1),
+      .setup_early    (setup_early),
+      .start_early    (start_early),
       .setup_last_next (cycle == 7'(SETUP_END)),
       .emit           (emit),
       .item_enable    (item_enable),
@@ -461,6 +477,7 @@ module dbc_estimator
       .error_sum      (error_sum[c]),
       .error_difference(error_difference[c]),
       .prefetch_magnitude(prefetch_magnitude[c]),
+      .prefetch_triple(prefetch_triple[c]),
       .gain_product   (gain_product[c]),
       .cubic_product  (cubic_product[c]),
       .square_value   (square_value[c]),
