@@ -260,9 +260,10 @@ until you accept it. The next transaction is accepted only after that.
 While the register domain is in reset, every ready and valid output is low.
 
 Registers in the register domain answer in about 6 ``clk_core`` cycles from
-``s_axi_arvalid`` to ``s_axi_rvalid``. A core register takes about 10, an
-SRAM word about 16 and an estimator register up to about 50. Do not rely on
-these figures and use the handshake instead.
+``s_axi_arvalid`` to ``s_axi_rvalid``. A core register takes about 10, a
+WEIGHT, SEED or DELAY register about 12, an SRAM word about 15 and an
+estimator register up to about 50. Do not rely on these figures and use the
+handshake instead.
 
 Every register is 32 bits wide at a word-aligned byte address. ``wstrb``
 selects the bytes that a write changes, in every register and in the SRAM
@@ -552,8 +553,8 @@ kinds of load use the chains, one at a time.
        settings load
      - CONTROL.LOAD
 
-A software load sends 1,121 words per channel at 64 segments and takes
-about 1,140 cycles when nothing else uses the SRAM. Register accesses to the
+A software load sends 1,633 words per channel at 96 segments and takes
+about 1,650 cycles when nothing else uses the SRAM. Register accesses to the
 SRAM take precedence over the loader's reads and add a few cycles each.
 
 

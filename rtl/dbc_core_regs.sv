@@ -70,6 +70,8 @@ module dbc_core_regs
   typedef enum logic [2:0] {
     XFER_IDLE,
     XFER_DECODE,
+    XFER_ADDRESS,
+    XFER_READ,
     XFER_EXECUTE,
     XFER_WAIT_ESTIMATOR,
     XFER_WAIT_SRAM,
@@ -141,9 +143,17 @@ module dbc_core_regs
           end
         end
         XFER_DECODE: begin
-          if (!(settings_hit && settings_busy[settings_channel])) begin
+          if (!settings_hit) begin
             state <= XFER_EXECUTE;
+          end else if (!settings_busy[settings_channel]) begin
+            state <= XFER_ADDRESS;
           end
+        end
+        XFER_ADDRESS: begin
+          state <= XFER_READ;
+        end
+        XFER_READ: begin
+          state <= XFER_EXECUTE;
         end
         XFER_EXECUTE: begin
           if (decode_error) begin
@@ -238,6 +248,7 @@ module dbc_core_regs
     settings_index = address_q[4:2];
   end
 
+  // Read the current value, a settings register two cycles after its port took the address
   always_ff @(posedge clk_core) begin
     if (state == XFER_DECODE) begin
       current_q <= 32'd0;
@@ -245,9 +256,11 @@ module dbc_core_regs
         current_q <= {29'd0, command_restart, command_enable, software_pending};
       end else if (address_window) begin
         current_q <= {27'd0, window_log2};
-      end else if (address_q[15:9] == 7'h08) begin
+      end
+    end else if (state == XFER_READ) begin
+      if (hit_weight) begin
         current_q <= 32'(signed'(settings_read_data[settings_channel][15:0]));
-      end else if (settings_hit) begin
+      end else if (hit_seed || hit_delay) begin
         current_q <= {1'b0, settings_read_data[settings_channel]};
       end
     end
@@ -297,21 +310,17 @@ module dbc_core_regs
     endcase
   end
 
-  // Hand the request to the estimator or an SRAM
-  always_ff @(posedge clk_core) begin
-    if (state == XFER_EXECUTE) begin
-      est_reg_write <= write_q;
-      est_reg_cubic <= address_q[7];
-      est_reg_index <= address_q[6:2];
-      est_reg_wdata <= data_q;
-      est_reg_wstrb <= strobe_q;
-      sram_write <= write_q;
-      sram_address <= word_q;
-      sram_lane <= entry_index[1 +: LANE_BITS];
-      sram_data <= data_q;
-      sram_strobe <= strobe_q;
-    end
-  end
+  // Hand the request to the estimator or an SRAM, held until the transfer returns to idle
+  assign est_reg_write = write_q;
+  assign est_reg_cubic = address_q[7];
+  assign est_reg_index = address_q[6:2];
+  assign est_reg_wdata = data_q;
+  assign est_reg_wstrb = strobe_q;
+  assign sram_write = write_q;
+  assign sram_address = word_q;
+  assign sram_lane = entry_index[1 +: LANE_BITS];
+  assign sram_data = data_q;
+  assign sram_strobe = strobe_q;
 
   // Count the windows the estimator could not use
   always_ff @(posedge clk_core) begin

@@ -67,16 +67,19 @@ module dbc_loader
   phase_t                  phase;
   logic [3:0]              outer;
   logic [6:0]              inner;
+  phase_t                  phase_next;
+  logic [3:0]              outer_next;
+  logic [6:0]              inner_next;
   logic [3:0]              outer_last;
   logic [6:0]              inner_last;
   logic                    step;
   logic                    phase_done;
 
   logic [8:0]              read_count;
-  logic [1:0]              reads_open;
-  logic [1:0]              buffer_count;
-  logic [SRAM_WIDTH-1:0]   buffer_head;
-  logic [SRAM_WIDTH-1:0]   buffer_tail;
+  logic                    read_pending;
+  logic                    read_ahead;
+  logic                    buffer_full;
+  logic [SRAM_WIDTH-1:0]   buffer;
   logic                    pop_word;
   logic [15:0]             head_entry;
 
@@ -109,9 +112,38 @@ module dbc_loader
   end
 
   // Step the loop when the phase has its data
-  assign step = (phase != PHASE_IDLE) && ((phase != PHASE_TABLE) || (buffer_count != 2'd0));
+  assign step = (phase != PHASE_IDLE) && ((phase != PHASE_TABLE) || buffer_full);
   assign phase_done = step && (outer == outer_last) && (inner == inner_last);
   assign pop_word = step && (phase == PHASE_TABLE) && (inner[ENTRY_BITS-1:0] == ENTRY_BITS'(ENTRIES_PER_WORD - 1));
+
+  // Advance the loop counters and the phase
+  always_comb begin
+    phase_next = phase;
+    outer_next = outer;
+    inner_next = inner;
+    if (step) begin
+      if (inner == inner_last) begin
+        inner_next = 7'd0;
+        outer_next = (outer == outer_last) ? 4'd0 : outer + 4'd1;
+      end else begin
+        inner_next = inner + 7'd1;
+      end
+    end
+    if (start_software) begin
+      phase_next = PHASE_TABLE;
+    end else if (start_settings) begin
+      phase_next = PHASE_WEIGHT;
+    end else if (phase_done) begin
+      case (phase)
+        PHASE_TABLE: phase_next = PHASE_GAIN;
+        PHASE_GAIN: phase_next = PHASE_WEIGHT;
+        PHASE_WEIGHT: phase_next = PHASE_SEED;
+        PHASE_SEED: phase_next = PHASE_DELAY;
+        PHASE_DELAY: phase_next = PHASE_COMMAND;
+        default: phase_next = PHASE_IDLE;
+      endcase
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -119,64 +151,51 @@ module dbc_loader
       outer <= 4'd0;
       inner <= 7'd0;
     end else begin
-      if (step) begin
-        if (inner == inner_last) begin
-          inner <= 7'd0;
-          outer <= (outer == outer_last) ? 4'd0 : outer + 4'd1;
-        end else begin
-          inner <= inner + 7'd1;
-        end
-      end
-      if (start_software) begin
-        phase <= PHASE_TABLE;
-      end else if (start_settings) begin
-        phase <= PHASE_WEIGHT;
-      end else if (phase_done) begin
-        case (phase)
-          PHASE_TABLE: phase <= PHASE_GAIN;
-          PHASE_GAIN: phase <= PHASE_WEIGHT;
-          PHASE_WEIGHT: phase <= PHASE_SEED;
-          PHASE_SEED: phase <= PHASE_DELAY;
-          PHASE_DELAY: phase <= PHASE_COMMAND;
-          default: phase <= PHASE_IDLE;
-        endcase
-      end
+      phase <= phase_next;
+      outer <= outer_next;
+      inner <= inner_next;
     end
   end
 
-  // Read table words ahead, two words at most in flight or buffered
-  assign sram_request = (phase == PHASE_TABLE) && (read_count != 9'(TABLE_WORDS))
-                        && ((reads_open + buffer_count) < 2'd2);
+  // Ask for the next table word four entries before the last of the current one. A grant in that cycle
+  // returns the word in the cycle of the last entry, so one word buffer keeps the chain busy, and a later
+  // grant (an AXI access to the SRAM) only stalls the load.
+  assign read_ahead = step && (phase == PHASE_TABLE)
+                      && (inner[ENTRY_BITS-1:0] == ENTRY_BITS'(ENTRIES_PER_WORD - 4));
+  assign sram_request = (phase == PHASE_TABLE) && (read_count != 9'(TABLE_WORDS)) && (read_pending || read_ahead);
   assign sram_address = read_count[7:0];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       read_count <= 9'd0;
-      reads_open <= 2'd0;
-      buffer_count <= 2'd0;
+      read_pending <= 1'b0;
+      buffer_full <= 1'b0;
     end else begin
       if (start_software) begin
         read_count <= 9'd0;
       end else if (sram_grant) begin
         read_count <= read_count + 9'd1;
       end
-      reads_open <= reads_open + 2'(sram_grant) - 2'(sram_valid);
-      buffer_count <= buffer_count + 2'(sram_valid) - 2'(pop_word);
+      if (start_software) begin
+        read_pending <= 1'b1;
+      end else begin
+        read_pending <= (read_pending || read_ahead) && !sram_grant;
+      end
+      if (sram_valid) begin
+        buffer_full <= 1'b1;
+      end else if (pop_word) begin
+        buffer_full <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (pop_word) begin
-      buffer_head <= (buffer_count == 2'd2) ? buffer_tail : sram_data;
-    end else if (sram_valid && (buffer_count == 2'd0)) begin
-      buffer_head <= sram_data;
-    end
-    if (sram_valid && ((buffer_count == 2'd2) || ((buffer_count == 2'd1) && !pop_word))) begin
-      buffer_tail <= sram_data;
+    if (sram_valid) begin
+      buffer <= sram_data;
     end
   end
 
-  assign head_entry = buffer_head[16*inner[ENTRY_BITS-1:0] +: 16];
+  assign head_entry = buffer[16*inner[ENTRY_BITS-1:0] +: 16];
 
   // Form the word fields one cycle ahead of the chain register
   always_ff @(posedge clk_core) begin
@@ -220,12 +239,12 @@ module dbc_loader
     endcase
   end
 
-  // Read the settings register of the word being formed
-  assign settings_read = word_valid && ((word_type == CHAIN_WEIGHT) || (word_type == CHAIN_SEED) || (word_type == CHAIN_DELAYS));
+  // Address the settings register of the next step, its value arrives with that step's word fields
+  assign settings_read = (phase_next == PHASE_WEIGHT) || (phase_next == PHASE_SEED) || (phase_next == PHASE_DELAY);
   assign settings_busy = settings_read || (phase == PHASE_WEIGHT) || (phase == PHASE_SEED) || (phase == PHASE_DELAY);
-  assign settings_kind = (word_type == CHAIN_WEIGHT) ? 2'd0 : ((word_type == CHAIN_SEED) ? 2'd1 : 2'd2);
-  assign settings_position = word_position;
-  assign settings_index = word_index[2:0];
+  assign settings_kind = (phase_next == PHASE_WEIGHT) ? 2'd0 : ((phase_next == PHASE_SEED) ? 2'd1 : 2'd2);
+  assign settings_position = (phase_next == PHASE_SEED) ? outer_next[3:1] : outer_next[2:0];
+  assign settings_index = inner_next[2:0];
 
   // Fill the payload
   always_comb begin

@@ -9,7 +9,7 @@ module dbc_settings
   input  logic        rst_n,
   input  logic        test_mode,
 
-  // Loader read, takes the port while it forms a settings word
+  // Loader read address for the next cycle, takes the port from the register side
   input  logic        load_read,
   input  logic [1:0]  load_kind,
   input  logic [2:0]  load_position,
@@ -22,6 +22,7 @@ module dbc_settings
   input  logic        reg_write,
   input  logic [30:0] reg_data,
 
+  // Value at the address selected two cycles before
   output logic [30:0] read_data
 );
 
@@ -89,16 +90,18 @@ module dbc_settings
     assign delay_table[p] = delay;
   end
 
-  // Share one read multiplexer between the loader and the register port
-  assign kind = load_read ? load_kind : reg_kind;
-  assign position = load_read ? load_position : reg_position;
-  assign index = load_read ? load_index : reg_index;
+  // Share one read port between the loader and the register port, address and data both registered
+  always_ff @(posedge clk_core) begin
+    kind <= load_read ? load_kind : reg_kind;
+    position <= load_read ? load_position : reg_position;
+    index <= load_read ? load_index : reg_index;
+  end
 
-  always_comb begin
+  always_ff @(posedge clk_core) begin
     case (kind)
-      KIND_WEIGHT: read_data = {15'd0, weight_table[position][(index == 3'd7) ? 3'd0 : index]};
-      KIND_SEED: read_data = seed_table[position];
-      default: read_data = {25'd0, delay_table[position]};
+      KIND_WEIGHT: read_data <= {15'd0, weight_table[position][(index == 3'd7) ? 3'd0 : index]};
+      KIND_SEED: read_data <= seed_table[position];
+      default: read_data <= {25'd0, delay_table[position]};
     endcase
   end
 

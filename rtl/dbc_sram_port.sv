@@ -14,7 +14,7 @@ module dbc_sram_port
   input  logic [7:0]            est_address,
   input  logic [SRAM_WIDTH-1:0] est_data,
 
-  // Register accesses, one 32-bit lane of a word
+  // Register accesses, one 32-bit lane of a word, held from the valid pulse until done
   input  logic                  reg_valid,
   input  logic                  reg_write,
   input  logic [7:0]            reg_address,
@@ -40,11 +40,6 @@ module dbc_sram_port
   logic [SRAM_WIDTH-1:0] read_q;
 
   logic                  reg_pending;
-  logic                  reg_write_q;
-  logic [7:0]            reg_address_q;
-  logic [LANE_BITS-1:0]  reg_lane_q;
-  logic [31:0]           reg_data_q;
-  logic [3:0]            reg_strobe_q;
   logic [1:0]            access_stage;
 
   logic                  buffer_valid;
@@ -63,7 +58,7 @@ module dbc_sram_port
 
   // Choose one access a cycle
   always_comb begin
-    write_back = (access_stage == 2'd3) && reg_write_q;
+    write_back = (access_stage == 2'd3) && reg_write;
     drain_buffer = !write_back && buffer_valid && (access_stage == 2'd0);
     direct_write = est_write && !buffer_valid && (access_stage == 2'd0);
     start_access = reg_pending && !buffer_valid && !est_write && (access_stage == 2'd0);
@@ -71,13 +66,23 @@ module dbc_sram_port
   end
 
   // Merge the register lane into the word read back
+  // Each lane is selected by a compare, not by a part-select at a variable offset, because some netlist
+  // simulators lose the upper lanes of a variable-offset write into a wider vector.
   always_comb begin
-    old_lane = read_q[32*reg_lane_q +: 32];
-    for (int b = 0; b < 4; b++) begin
-      new_lane[8*b +: 8] = reg_strobe_q[b] ? reg_data_q[8*b +: 8] : old_lane[8*b +: 8];
+    old_lane = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (reg_lane == LANE_BITS'(l)) begin
+        old_lane = read_q[32*l +: 32];
+      end
     end
-    merged_word = read_q;
-    merged_word[32*reg_lane_q +: 32] = new_lane;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_byte
+    assign new_lane[8*b +: 8] = reg_strobe[b] ? reg_data[8*b +: 8] : old_lane[8*b +: 8];
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign merged_word[32*l +: 32] = (reg_lane == LANE_BITS'(l)) ? new_lane : read_q[32*l +: 32];
   end
 
   // Register the macro inputs
@@ -91,20 +96,26 @@ module dbc_sram_port
     end
   end
 
+  // Load the address and data every cycle, the macro ignores them unless enabled or writing
   always_ff @(posedge clk_core) begin
-    if (write_back) begin
-      mem_address <= reg_address_q;
-      mem_write_data <= merged_word;
+    if (write_back || start_access) begin
+      mem_address <= reg_address;
     end else if (drain_buffer) begin
       mem_address <= buffer_address;
-      mem_write_data <= buffer_data;
     end else if (direct_write) begin
       mem_address <= est_address;
-      mem_write_data <= est_data;
-    end else if (start_access) begin
-      mem_address <= reg_address_q;
-    end else if (load_grant) begin
+    end else begin
       mem_address <= load_address;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (write_back) begin
+      mem_write_data <= merged_word;
+    end else if (buffer_valid) begin
+      mem_write_data <= buffer_data;
+    end else begin
+      mem_write_data <= est_data;
     end
   end
 
@@ -145,7 +156,6 @@ module dbc_sram_port
     if (!rst_n) begin
       reg_pending <= 1'b0;
       access_stage <= 2'd0;
-      reg_done <= 1'b0;
     end else begin
       if (reg_valid) begin
         reg_pending <= 1'b1;
@@ -157,22 +167,12 @@ module dbc_sram_port
       end else if (access_stage != 2'd0) begin
         access_stage <= access_stage + 2'd1;
       end
-      reg_done <= (access_stage == 2'd3);
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (reg_valid) begin
-      reg_write_q <= reg_write;
-      reg_address_q <= reg_address;
-      reg_lane_q <= reg_lane;
-      reg_data_q <= reg_data;
-      reg_strobe_q <= reg_strobe;
-    end
-    if (access_stage == 2'd3) begin
-      reg_read_data <= old_lane;
-    end
-  end
+  // Answer in the write-back cycle, while read_q still holds the word read
+  assign reg_done = (access_stage == 2'd3);
+  assign reg_read_data = old_lane;
 
   // Return loader reads three cycles after the grant
   always_ff @(posedge clk_core) begin
