@@ -60,20 +60,21 @@ r = 10 um around them. For a tile of width w and height h the die is
 
    W = 2r + 6w + 5c, \qquad H = 2r + 4h + 3c
 
-which gives 492.496 by 330.800 um for the current tile (502 by 338 um for
-the planned 72 um tile). W is rounded up to a multiple of 0.216 um (four
-placement sites) and H to a multiple of 0.270 um (one row), so the die is
-492.696 by 331.020 um.
+which gives 533.968 by 357.800 um for the 77.328 by 76.95 um tile of 96
+segments (502 by 338 um for the planned 72 um tile).
 
-The slot in column i and row j starts at x = r + i(w + c) and
-y = r + j(h + c). The x origin is rounded to the nearest multiple of
-0.048 um, so that the tile's M5 pins on its south and north edges stay on
-the top's M5 tracks, and the y origin to the nearest multiple of 0.192 um,
-the common multiple of the 0.048 um M4 and 0.064 um M6 pitches of its west
-and east pins. A mirrored tile flips its pins about its own width, so it is
-shifted by a further 0.024 um to bring the mirrored M5 pins back onto
-tracks (the shift is (2 x 0.012 - w) modulo 0.048, taken nearest to zero).
-The rounding keeps every channel within 0.1 um of 10 um.
+The slots repeat at a pitch of tile plus channel, rounded down to the pin
+grid: to a multiple of 0.048 um in x, so that the tile's M5 pins on its
+south and north edges stay on the top's M5 tracks, and to a multiple of
+0.192 um in y, the common multiple of the 0.048 um M4 and 0.064 um M6
+pitches of its west and east pins. The x pitch keeps half a snap in
+reserve, because a mirrored tile flips its pins about its own width and is
+shifted by up to 0.024 um to bring the mirrored M5 pins back onto tracks
+(the shift is (2 x 0.012 - w) modulo 0.048, taken nearest to zero). The
+pitches are 87.264 and 86.784 um, so the channels are 9.936 um (9.912 to
+9.96 um beside a mirrored tile) and 9.834 um, never over 10 um. The die
+ends one ring beyond the last slot, rounded up to four placement sites
+(0.216 um) and one row (0.270 um): 533.736 by 357.480 um.
 
 .. list-table::
    :header-rows: 1

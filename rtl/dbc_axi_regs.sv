@@ -166,18 +166,30 @@ module dbc_axi_regs
   always_ff @(posedge clk_reg) begin
     if (state == PORT_DISPATCH && local_hit) begin
       s_axi_rdata <= (xfer_write || local_error || unaligned) ? 32'd0 : local_data;
+    end else if (state == PORT_DISPATCH && !core_ready) begin
+      s_axi_rdata <= 32'd0;
+    end else if (state == PORT_WAIT_CORE && xfer_ack) begin
+      s_axi_rdata <= xfer_error ? 32'd0 : xfer_read_data;
+    end else if (state == PORT_WAIT_CORE && !core_ready) begin
+      s_axi_rdata <= 32'd0;
+    end
+  end
+
+  // Response codes start at OKAY after reset
+  always_ff @(posedge clk_reg) begin
+    if (!rst_n) begin
+      s_axi_bresp <= RESP_OKAY;
+      s_axi_rresp <= RESP_OKAY;
+    end else if (state == PORT_DISPATCH && local_hit) begin
       s_axi_bresp <= RESP_SLVERR;
       s_axi_rresp <= (local_error || unaligned) ? RESP_SLVERR : RESP_OKAY;
     end else if (state == PORT_DISPATCH && !core_ready) begin
-      s_axi_rdata <= 32'd0;
       s_axi_bresp <= RESP_SLVERR;
       s_axi_rresp <= RESP_SLVERR;
     end else if (state == PORT_WAIT_CORE && xfer_ack) begin
-      s_axi_rdata <= xfer_error ? 32'd0 : xfer_read_data;
       s_axi_bresp <= xfer_error ? RESP_SLVERR : RESP_OKAY;
       s_axi_rresp <= xfer_error ? RESP_SLVERR : RESP_OKAY;
     end else if (state == PORT_WAIT_CORE && !core_ready) begin
-      s_axi_rdata <= 32'd0;
       s_axi_bresp <= RESP_SLVERR;
       s_axi_rresp <= RESP_SLVERR;
     end

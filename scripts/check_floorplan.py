@@ -2,6 +2,7 @@
 # Top floorplan check
 
 import argparse
+import math
 import re
 import sys
 
@@ -39,12 +40,20 @@ def check(ok, rule, message):
     return ok
 
 
+def pitch_x(tile_width):
+    return math.floor((tile_width + CHANNEL - 0.024) / 0.048 + 1e-9) * 0.048
+
+
+def pitch_y(tile_height):
+    return math.floor((tile_height + CHANNEL) / 0.192 + 1e-9) * 0.192
+
+
 def slot_x(column, tile_width):
-    return round((RING + column * (tile_width + CHANNEL)) / 0.048) * 0.048
+    return round(round(RING / 0.048) * 0.048 + column * pitch_x(tile_width), 3)
 
 
 def slot_y(row, tile_height):
-    return round((RING + row * (tile_height + CHANNEL)) / 0.192) * 0.192
+    return round(round(RING / 0.192) * 0.192 + row * pitch_y(tile_height), 3)
 
 
 def tile_slot(channel, position):
@@ -180,8 +189,8 @@ def main():
     print(f"Tile {tile_width:.3f} x {tile_height:.3f} um")
 
     die = rect(block.getDieArea(), scale)
-    die_width = 2 * RING + COLUMNS * tile_width + (COLUMNS - 1) * CHANNEL
-    die_height = 2 * RING + ROWS * tile_height + (ROWS - 1) * CHANNEL
+    die_width = slot_x(COLUMNS - 1, tile_width) + tile_width + RING
+    die_height = slot_y(ROWS - 1, tile_height) + tile_height + RING
     check(die[0] == 0 and die[1] == 0 and abs(die[2] - die_width) <= DIE_TOLERANCE
           and abs(die[3] - die_height) <= DIE_TOLERANCE, "die",
           f"die {die} against {die_width:.3f} x {die_height:.3f} um")

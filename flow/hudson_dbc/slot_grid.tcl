@@ -53,13 +53,25 @@ proc slot_grid_init {tile_width tile_height} {
   set ::tile_height $tile_height
 }
 
-# Slot origins: ring, then tile plus channel per slot, each snapped to the nearest grid point
+# Slot pitch: tile plus channel, snapped down with half a snap to spare for the mirror shift,
+# so that no channel is wider than its nominal width
+proc slot_pitch_x {} {
+  return [snap_down [expr {$::tile_width + $::slot_channel - $::slot_snap_x / 2.0}] $::slot_snap_x]
+}
+
+proc slot_pitch_y {} {
+  return [snap_down [expr {$::tile_height + $::slot_channel}] $::slot_snap_y]
+}
+
+# Slot origins: the ring, then one pitch per slot
 proc slot_x {column} {
-  return [snap_nearest [expr {$::slot_ring + $column * ($::tile_width + $::slot_channel)}] $::slot_snap_x]
+  set origin [snap_nearest $::slot_ring $::slot_snap_x]
+  return [expr {round(($origin + $column * [slot_pitch_x]) * 1000.0) / 1000.0}]
 }
 
 proc slot_y {row} {
-  return [snap_nearest [expr {$::slot_ring + $row * ($::tile_height + $::slot_channel)}] $::slot_snap_y]
+  set origin [snap_nearest $::slot_ring $::slot_snap_y]
+  return [expr {round(($origin + $row * [slot_pitch_y]) * 1000.0) / 1000.0}]
 }
 
 # Shift a mirrored tile so that its mirrored M5 pins land on tracks too
@@ -75,15 +87,13 @@ proc mirror_shift {} {
 }
 
 proc die_width {} {
-  set columns $::slot_columns
-  set width [expr {2 * $::slot_ring + $columns * $::tile_width + ($columns - 1) * $::slot_channel}]
-  return [snap_up $width 0.216]
+  set last [expr {$::slot_columns - 1}]
+  return [snap_up [expr {[slot_x $last] + $::tile_width + $::slot_ring}] 0.216]
 }
 
 proc die_height {} {
-  set rows $::slot_rows
-  set height [expr {2 * $::slot_ring + $rows * $::tile_height + ($rows - 1) * $::slot_channel}]
-  return [snap_up $height 0.270]
+  set last [expr {$::slot_rows - 1}]
+  return [snap_up [expr {[slot_y $last] + $::tile_height + $::slot_ring}] 0.270]
 }
 
 # Notch corner: middle of the channels west of its first column and south of its first row
