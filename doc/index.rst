@@ -15,5 +15,6 @@ the tables of their 32 residue amplifiers up to date.
 - `Timing constraints <constraints.rst>`_
 - `Floorplan <floorplan.rst>`_
 - `Reference model <model.rst>`_
+- `Verification and own checks <verification.rst>`_
 - `Integration notes <integration.rst>`_
 - `Design review <design_review.rst>`_
