@@ -10,8 +10,9 @@ Run              Level  Commit     Stage       WNS (ps)   TNS (ps)  Hold (ps)  O
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 tile-s64-trial   tile   --         placement   -52        --        --         --        --     --           tile_place
 tile-s64         tile   30293d4    placement   +20.3      0         +9.4       --        --     2,767.1      tile_place
-top-s64          top    8ae074b    placement   -162.5     -6,200    --         --        --     --           top_place
+top-s64          top    8ae074b    placement   -162.5     -6,183    --         --        --     --           top_place
 tile-s96         tile   d3fdfc2    placement   +21.2      0         +9.4       --        --     3,348.7      tile_place
+top-s96          top    505e30c    placement   +33.0      0         -12.0      --        --     6,793.3      top_place
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.
