@@ -21,6 +21,7 @@ COMMAND = "python3 model/make_cases.py"
 TILE_MAGIC = 0xDBC7711E
 TOP_MAGIC = 0xDBC7707F
 TABLES_MAGIC = 0xDBC77AB1
+SOFTWARE_MAGIC = 0xDBC750F7
 RESET_CYCLES = 20
 TAIL_CYCLES = 32
 
@@ -415,7 +416,8 @@ def top_signals(records, seed):
 
 
 class TopCase:
-    def __init__(self, name, title, records, sysref=(), core_resets=(), register_resets=(), seed=1):
+    def __init__(self, name, title, records, sysref=(), core_resets=(), register_resets=(), seed=1,
+                 software_loads=(), forced_codes=None):
         self.name = name
         self.title = title
         self.records = records
@@ -423,7 +425,7 @@ class TopCase:
         self.signals = top_signals(records, seed)
         self.temperature = 40.0 * np.arange(records) / records
         self.model = top.Top(records, self.lanes, self.signals, self.temperature, sysref=sysref,
-                             core_resets=core_resets)
+                             core_resets=core_resets, software_loads=software_loads, forced_codes=forced_codes)
         self.rst_core_n = np.ones(records, dtype=np.int64)
         self.rst_reg_n = np.ones(records, dtype=np.int64)
         for first, length in core_resets:
@@ -531,6 +533,19 @@ class TopCase:
                         lines.append(f"{(word >> (32 * part)) & 0xFFFFFFFF:08x}")
             for channel in range(2):
                 lines.append(" ".join(f"{(1 << 16) | int(w):05x}" for w in entry["snapshot"][channel]))
+
+        # Software loads: the record of the CONTROL write, its value, then WEIGHT, SEED and DELAY as read back
+        loads = [entry["load"] for entry in model.software_history]
+        lines.append("// software loads")
+        lines.append(f"{SOFTWARE_MAGIC:08x} {len(loads):08x}")
+        for load, entry in zip(loads, model.software_history):
+            lines.append(f"// CONTROL write in record {load.record}, first word in record {entry['load_start']}, "
+                         f"last in record {entry['load_end'] - 1}")
+            lines.append(f"{load.record:08x} {load.control:08x}")
+            for lane_index in range(top.LANES):
+                lines.append(" ".join(f"{load.weights[lane_index][i] & 0xFFFFFFFF:08x}" for i in range(7)))
+            lines.append(" ".join(f"{seed:08x}" for seed in load.seeds))
+            lines.append(" ".join(f"{((delay2 - 1) << 3) | (delay1 - 1):08x}" for delay1, delay2 in load.delays))
         path = os.path.join(CASES, f"{self.name}_tables.hex")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -555,10 +570,27 @@ def case_top_calib():
     return case
 
 
-# Core reset alone after the first window's load, register reset alone before it
+# Core reset alone after the first window's load, register reset alone before it. After the second start-up
+# every lane takes random and corner codes for a while, which reach every table segment, then a software load
+# sends new weight corrections and seeds with an LFSR restart.
 def case_top_reset():
-    case = TopCase("top_reset", "Top, core reset alone in mid-traffic, second nominal load, register reset alone",
-                   16384, core_resets=((9400, 16),), register_resets=((3000, 16),), seed=2)
+    records = 16384
+    rng = np.random.default_rng(29)
+    forced = {}
+    for index in range(top.LANES):
+        codes = [int(rng.integers(0, 1 << 19)) for _ in range(400)] + corner_codes(rng, 300)
+        forced[index] = [(12200, np.array(codes, dtype=np.int64))]
+    # Small negative corrections set every bit below each weight's leading one, so a bit stuck at 0 shows.
+    # The two smallest weights get large corrections that carry into the next bits both ways.
+    weights = [[-3 - (7 * index + 3 * i) % 41 * 3 for i in range(5)] + [9000 + 37 * index, -9000 - 53 * index]
+               for index in range(top.LANES)]
+    seeds = [(0x2468ACE * (index + 3) ^ 0x5A5A5A5) & 0x7FFFFFFF for index in range(top.LANES)]
+    delays = [(2, 1)] * top.LANES
+    load = top.SoftwareLoad(13901, weights, seeds, delays)
+    case = TopCase("top_reset", "Top, core reset alone in mid-traffic, second nominal load, register reset alone, "
+                   "corner codes and a software load with new settings", records,
+                   core_resets=((9400, 16),), register_resets=((3000, 16),), seed=2,
+                   software_loads=(load,), forced_codes=forced)
     case.build()
     model = case.model
     print(f"top_reset: epochs start in records {model.epochs}, core ready in {model.ready}")

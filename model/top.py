@@ -27,6 +27,9 @@ class HubTiming:
     settings_gap = 4
     ready_delay = 9
 
+    # Software load: first table word after the register clock edge on which the testbench drives the CONTROL write
+    software_first_item = 18
+
 
 def hub_seed(lane):
     return tile.lfsr_reset(lane)
@@ -107,26 +110,56 @@ def item_schedule(ginv_values, table_set, channel, timing):
 
 
 # Settings load: weights, seeds, delays of every position, then one broadcast command
-def settings_words(channel, delays):
+def settings_words(channel, delays, weights=None, seeds=None, restart=True, enable=True):
     words = []
     for position in range(TILES_PER_CHANNEL):
         for index in range(7):
-            words.append(tile.chain_word(position, CHAIN_WEIGHT, index << 16))
+            delta = 0 if weights is None else weights[channel * 8 + position][index]
+            words.append(tile.chain_word(position, CHAIN_WEIGHT, (index << 16) | (delta & 0xFFFF)))
     for position in range(TILES_PER_CHANNEL):
-        seed = hub_seed(channel * 8 + position)
+        seed = hub_seed(channel * 8 + position) if seeds is None else seeds[channel * 8 + position]
         words.append(tile.chain_word(position, CHAIN_SEED, seed & 0xFFFF))
         words.append(tile.chain_word(position, CHAIN_SEED, (1 << 16) | (seed >> 16)))
     for position in range(TILES_PER_CHANNEL):
         delay1, delay2 = delays[channel * 8 + position]
         words.append(tile.chain_word(position, CHAIN_DELAYS, ((delay2 - 1) << 3) | (delay1 - 1)))
-    words.append(tile.command_word(0, restart=True, enable=True, broadcast=True))
+    words.append(tile.command_word(0, restart=restart, enable=enable, broadcast=True))
     return words
+
+
+class SoftwareLoad:
+    """A software load that the testbench starts with a CONTROL write, and the settings it writes beforehand.
+
+    weights[lane][i], seeds[lane] and delays[lane] (delay1, delay2) are the WEIGHT, SEED and DELAY
+    registers at the load. The testbench waits for record and writes CONTROL = LOAD | CORR_EN | RESTART.
+    The load resends the tables of the last rebuild, so the testbench must write no table entry between
+    that rebuild and the load, and must leave the SRAM alone while the load runs (its reads would stall it).
+    """
+
+    def __init__(self, record, weights, seeds, delays, restart=True, enable=True):
+        self.record = record
+        self.weights = weights
+        self.seeds = seeds
+        self.delays = delays
+        self.restart = restart
+        self.enable = enable
+
+    @property
+    def control(self):
+        return 1 | (int(self.enable) << 1) | (int(self.restart) << 2)
+
+    # The write starts on the next clk_reg edge, which rises at the start of every even record
+    def first_item(self, timing):
+        drive = self.record + 1 if self.record % 2 else self.record + 2
+        return drive + timing.software_first_item
 
 
 class Top:
     def __init__(self, records, lanes, signals, temperature, log2_window=12, timing=None,
-                 delays=None, sysref=(), core_resets=()):
+                 delays=None, sysref=(), core_resets=(), software_loads=(), forced_codes=None):
         self.records = records
+        self.software_loads = sorted(software_loads, key=lambda load: load.record)
+        self.forced_codes = forced_codes or {}
         self.sysref = np.zeros(records, dtype=np.int64)
         for cycle in sysref:
             self.sysref[cycle] = 1
@@ -139,6 +172,7 @@ class Top:
         self.channels = [Channel(records) for _ in range(CHANNELS)]
         self.tiles = [tile.Tile(lane) for lane in range(LANES)]
         self.history = []
+        self.software_history = []
 
         # Core resets: (first record with rst_core_n low, number of records); each release starts an epoch
         timing = self.timing
@@ -177,6 +211,8 @@ class Top:
                 model.control(self.rst_n, dn_in, strobe_in)
                 dither = model.dither()
                 codes = self.lanes[lane].convert(self.signals[lane], dither, self.temperature)
+                for start, forced in self.forced_codes.get(lane, ()):
+                    codes[start:start + len(forced)] = forced
                 self.codes[lane] = codes
                 chain.append((model, codes, dn_in, strobe_in))
                 result_control = model.control_state
@@ -188,6 +224,41 @@ class Top:
                 results[channel * 8 + position] = result
                 up_in = result.up_out
         return results
+
+    # Software load: the tables and inverse gains in use, then the settings words of the load
+    def _software(self, load, ginv_values, table_set, stop):
+        start = load.first_item(self.timing)
+        for channel in range(CHANNELS):
+            words = []
+            for position in range(TILES_PER_CHANNEL):
+                for amplifier in range(2):
+                    j = channel * 16 + position * 2 + amplifier
+                    kind = CHAIN_TABLE1 if amplifier == 0 else CHAIN_TABLE2
+                    words += [tile.chain_word(position, kind, (index << 16) | (int(table_set[j][index]) & 0xFFFF))
+                              for index in range(SEGMENTS)]
+            for position in range(TILES_PER_CHANNEL):
+                for amplifier in range(2):
+                    value = int(ginv_values[channel * 16 + position * 2 + amplifier])
+                    words.append(tile.chain_word(position, CHAIN_GINV, (amplifier << 16) | value))
+            words += settings_words(channel, load.delays, load.weights, load.seeds, load.restart, load.enable)
+            for offset, word in enumerate(words):
+                self.channels[channel].put(start + offset, word, stop)
+        return start + len(words)
+
+    # Software loads that the testbench starts before a cycle; returns the new tile results, if any
+    def _software_before(self, pending, cycle, epoch, stop, busy_until, ginv_state, table_set):
+        installed = False
+        while pending and pending[0].record < cycle:
+            load = pending.pop(0)
+            if not epoch <= load.record < stop:
+                raise RuntimeError(f"software load at record {load.record} before core ready")
+            start = load.first_item(self.timing)
+            if start < busy_until:
+                raise RuntimeError(f"software load at record {load.record} meets a rebuild")
+            end = self._software(load, estimator.ginv_value(ginv_state), table_set, stop)
+            self.software_history.append({"load": load, "load_start": start, "load_end": end})
+            installed = True
+        return self._simulate() if installed else None
 
     # Nominal load, settings, core ready and the aligner of every epoch; none of them depends on the samples
     def startup(self):
@@ -220,18 +291,29 @@ class Top:
         timing = self.timing
         self.startup()
 
-        # Closed loop: each window's snapshot gives the next table load
+        # Closed loop: each window's snapshot gives the next table load. A software load resends the
+        # tables and gains in use, so it goes in once the loads before it are known.
         epoch = None
+        pending = list(self.software_loads)
         results = self._simulate()
-        for number, (base, end) in enumerate(self.window_ends):
+        for number, (base, end) in enumerate(self.window_ends + [(self.records, self.records)]):
+            strobe_cycle = end + 1
+            if base != epoch and epoch is not None:
+                results = self._software_before(pending, base, epoch, stop, busy_until, ginv_state, table_set) or results
+            if base >= self.records:
+                break
             if base != epoch:
                 epoch = base
                 stop = self.stops[self.epochs.index(base)]
                 ginv_state, cubic_state = estimator.nominal_state()
+                table_set = estimator.nominal_tables()
                 busy_until = 0
-            strobe_cycle = end + 1
+            before = strobe_cycle + timing.rebuild_first_item
+            results = self._software_before(pending, before, epoch, stop, busy_until, ginv_state, table_set) or results
+            if any(entry["load_start"] < before < entry["load_end"] for entry in self.software_history):
+                raise RuntimeError(f"window {number}: its rebuild would wait for a software load")
             if strobe_cycle + timing.rebuild_first_item >= min(self.records, stop):
-                break
+                continue
             if strobe_cycle < busy_until:
                 self.history.append({"window": number, "end": end, "dropped": True})
                 continue
@@ -243,12 +325,10 @@ class Top:
                 snapshot[channel] = [w & 0xFFFF for w in hub_words]
             ginv_state, cubic_state, table_set = estimator.update(snapshot, ginv_state, cubic_state)
             load_start = strobe_cycle + timing.rebuild_first_item
-            length = max(item_schedule(estimator.ginv_value(ginv_state), table_set, channel, self.timing)[1]
-                         for channel in range(CHANNELS))
-            if load_start + length > stop and stop >= self.records:
-                break
+
+            # A load that runs past the last record still starts, so its first words reach the tiles
             busy_until = self._load(load_start, estimator.ginv_value(ginv_state), table_set, stop)
-            if busy_until > stop:
+            if busy_until > stop and stop < self.records:
                 raise RuntimeError(f"window {number}: core reset during its table load")
             self.history.append({"window": number, "end": end, "dropped": False, "snapshot": snapshot,
                                  "load_start": load_start,

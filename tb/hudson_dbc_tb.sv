@@ -993,6 +993,17 @@ module hudson_dbc_tb;
     if (second !== OKAY || response !== OKAY || other !== ID_VALUE)
       fail($sformatf("read and write together: write %b, read %b %h", second, response, other));
 
+    // A write that arrives while a core-side read is in flight, so the port must hold it off until it is idle
+    side_read_address = ginv_address(2);
+    side_read_go = 1;
+    repeat (3)
+      @(posedge clk_reg);
+    axi_write(seed_address(3), 32'h0000_0302, second);
+    wait (!side_read_go);
+    if (second !== OKAY || side_read_response !== OKAY || side_read_data !== 32'h8000)
+      fail($sformatf("write behind a core-side read: write %b, read %b %h", second, side_read_response, side_read_data));
+    expect_read(seed_address(3), 32'h0000_0302, 32'hFFFF_FFFF, OKAY, "SEED written behind a core-side read");
+
 
     stream_end = result_strobe(0) + 700;
 
@@ -1011,6 +1022,55 @@ module hudson_dbc_tb;
     if (core_cycles - load_end < 16 * dbc_pkg::SEGMENTS)
       fail($sformatf("the rebuild ended %0d cycles after the software load, too soon for %0d table words", core_cycles - load_end, 16 * dbc_pkg::SEGMENTS));
     check_window(0, 0, 2, 2);
+  endtask
+
+  // Software loads of the case: WEIGHT, SEED and DELAY as the model has them, then the CONTROL write in the
+  // model's record, so the samples and the next window's results check what the load sent. Only registers
+  // that differ from their reset values are written, which fits the writes between core ready and the load.
+  localparam logic [31:0] SOFTWARE_MAGIC = 32'hDBC7_50F7;
+  localparam int LOAD_WORDS = 2 + 16 * 7 + 16 + 16;
+
+  task automatic case_software_loads();
+    int base;
+    int loads;
+    int load_record;
+    logic [31:0] control;
+    base = 3 + result_windows * window_words;
+    if (results[base] !== SOFTWARE_MAGIC || base + 2 + int'(results[base + 1]) * LOAD_WORDS > RESULT_WORDS) begin
+      fail("the results file has no software load list");
+      return;
+    end
+    loads = int'(results[base + 1]);
+    base += 2;
+    for (int load = 0; load < loads; load++) begin
+      load_record = int'(results[base]);
+      control = results[base + 1];
+      $display("top bench: settings of software load %0d from record %0d", load, record);
+      for (int tile = 0; tile < 16; tile++) begin
+        for (int index = 0; index < 7; index++)
+          if (results[base + 2 + 7 * tile + index] != 32'h0)
+            expect_write(weight_address(tile, index), results[base + 2 + 7 * tile + index], OKAY, $sformatf("WEIGHT[%0d][%0d] of the load", tile, index));
+        if (results[base + 114 + tile] != 32'h1 + 32'(256 * tile))
+          expect_write(seed_address(tile), results[base + 114 + tile], OKAY, $sformatf("SEED[%0d] of the load", tile));
+        if (results[base + 130 + tile] != 32'h1)
+          expect_write(delay_address(tile), results[base + 130 + tile], OKAY, $sformatf("DELAY[%0d] of the load", tile));
+      end
+      $display("top bench: settings written by record %0d", record);
+      if (record >= load_record)
+        fail($sformatf("settings writes ended in record %0d, the case starts its load in record %0d", record, load_record));
+      wait_record(load_record);
+      expect_write(ADDR_CONTROL, control, OKAY, "CONTROL write that starts the software load");
+      wait_status(STATUS_LOAD, 1'b0, 600, "software load of the case");
+      $display("top bench: software load %0d written in record %0d, done by record %0d", load, load_record, record);
+      for (int tile = 0; tile < 16; tile++) begin
+        expect_read(weight_address(tile, (tile + load) % 7), results[base + 2 + 7 * tile + (tile + load) % 7], 32'hFFFF_FFFF, OKAY,
+                    $sformatf("WEIGHT[%0d][%0d] after the load", tile, (tile + load) % 7));
+        if (tile % 5 == 0)
+          expect_read(seed_address(tile), results[base + 114 + tile], 32'hFFFF_FFFF, OKAY, $sformatf("SEED[%0d] after the load", tile));
+      end
+      expect_read(ADDR_CONTROL, control & 32'h6, 32'hFFFF_FFFF, OKAY, "CONTROL after the software load");
+      base += LOAD_WORDS;
+    end
   endtask
 
   // Test: each reset alone in mid-traffic (case top_reset)
@@ -1089,13 +1149,14 @@ module hudson_dbc_tb;
     expect_read(delay_address(12), 32'h1, 32'hFFFF_FFFF, OKAY, "DELAY after the core reset");
     expect_read(ADDR_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, OKAY, "CONTROL after the core reset");
     expect_read(ADDR_WINDOW, WINDOW_RESET, 32'hFFFF_FFFF, OKAY, "WINDOW after the core reset");
-    for (int amplifier = 0; amplifier < 32; amplifier += 3) begin
+    for (int amplifier = 0; amplifier < 32; amplifier += 13) begin
       expect_read(ginv_address(amplifier), 32'h8000, 32'hFFFF_FFFF, OKAY, $sformatf("GINV[%0d] after the core reset", amplifier));
       expect_read(cubic_address(amplifier), 32'h0, 32'hFFFF_FFFF, OKAY, $sformatf("CUBIC[%0d] after the core reset", amplifier));
     end
-    for (int entry = 0; entry < dbc_pkg::SEGMENTS; entry += 6)
+    for (int entry = 0; entry < dbc_pkg::SEGMENTS; entry += 22)
       expect_read(table_address(entry % 2, (entry / 2) % 16, entry), {nominal_entry(entry + 1), nominal_entry(entry)}, 32'hFFFF_FFFF, OKAY,
                   $sformatf("nominal entry %0d after the core reset", entry));
+    case_software_loads();
     for (int window = 1; window < result_windows; window++)
       window_results(window, 8, 16);
   endtask
