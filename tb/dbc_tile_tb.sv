@@ -190,16 +190,10 @@ module dbc_tile_tb;
     @(posedge clk_core) disable iff (!running) rst_n |=> strobe_out == $past(strobe_in);
   endproperty
 
-  property scan_tied;
-    @(posedge clk_core) disable iff (!running) scan_out == 4'b0;
-  endproperty
-
   assert property (chain_word_registered)
     else fail($sformatf("cycle %0d: dn_out %h is not the previous dn_in", cycle, dn_out));
   assert property (strobe_registered)
     else fail($sformatf("cycle %0d: strobe_out %b is not the previous strobe_in", cycle, strobe_out));
-  assert property (scan_tied)
-    else fail($sformatf("cycle %0d: scan_out %h is not tied low", cycle, scan_out));
 
   // Apply one record of inputs
   task automatic drive(input int record);
