@@ -1,6 +1,9 @@
 include = "signoff/dbc_tile.limits.toml"
 design = "designs/dbc_tile.json"
 
+# Twice the tools' time-outs, for the proofs and gate simulation of 25,000 cells
+patience = 2
+
 # Tile flow outputs
 [files]
 synth = "build/dbc_tile/results/asap7/dbc_tile/base/1_2_yosys.v"
