@@ -8,9 +8,9 @@ can be worked through by hand. The plan was then fixed, and the interfaces
 and arithmetic that followed were reviewed the same way before the RTL.
 R1 to R9 and the one finding left unchanged come from the plan's review,
 S1 to S7 from the second one. Bench runs are named by their ``+test``
-value. The tile bench runs named here pass. A run marked planned has not
-been made yet, and one marked open has been made but does not pass yet.
-Neither covers its finding so far.
+value. The bench runs named here pass at 96 segments; runs are recorded
+under ``runs/``. A run marked planned has not been made yet, and it does
+not cover its finding so far.
 
 Review of the plan
 ==================
@@ -41,7 +41,9 @@ Review of the plan
      - High
      - Periods of 941.175 ps and 1882.35 ps, exactly 2:1 and each a
        little shorter than the true period.
-     - Sign-off timing, func mode (planned)
+     - Early sign-off of the top (``make early-top``): both periods
+       accepted, no STA-1010. The crossing paths at one core period with
+       the top's full timing (planned)
    * - R3
      - A collect command taken by each tile on arrival reaches tile p one
        cycle after tile p-1, so neighbours send their snapshot words at
@@ -51,7 +53,8 @@ Review of the plan
      - All tiles load their snapshots on the same aligned strobe cycle,
        and the tiles of a channel shift in lockstep as one 128-word
        register.
-     - Tile bench ``snapshot``, top bench ``workload`` (open)
+     - Tile bench ``snapshot``; top bench ``workload``, whose estimator
+       results match the model in every window
    * - R4
      - Four tiles of 72 um and four channels of 10 um make 328 um, which
        leaves a channel on one side only. The row-0 code pins or the
@@ -60,7 +63,8 @@ Review of the plan
      - High
      - A 10 um ring around the tile grid, 502 by 338 um. The notch corner
        then falls at (251, 169) um, in the middle of a channel.
-     - Top floorplan check (planned)
+     - Top floorplan check (``make top-check``) and channel check
+       (``make top-placed-check``) on run top-s96
    * - R5
      - 16 tables of 64 entries fill a 256 x 64 SRAM, so the 16 inverse
        gains wrap onto amplifier 0's entries. The macro has no write
@@ -71,7 +75,7 @@ Review of the plan
        time. Inverse gains, weights, seeds and delays are hub registers.
        The last segment continues the slope of the two entries below it.
      - Tile bench ``cubic`` for the last segment, top bench ``workload``
-       and ``regmap`` for the SRAM window (open)
+       and ``regmap`` for the SRAM window
    * - R6
      - At 96 segments, collection (140 cycles), rebuild (1,536) and load
        (1,552) in series leave 272 cycles for the solve, and the total
@@ -80,9 +84,8 @@ Review of the plan
      - The loader sends each entry in the cycle the estimator produces
        it, so rebuild and load overlap and the whole schedule fits the
        shortest window at 96 segments.
-     - Top bench ``workload`` at 2\ :sup:`12` windows, which checks that
-       no window is dropped (open). 96 segments by derivation only,
-       because the bench never overrides ``SEGMENTS``.
+     - Top bench ``workload`` at 2\ :sup:`12` windows and 96 segments,
+       which checks that no window is dropped
    * - R7
      - One dither delay serves both amplifiers. In a pipelined lane
        amplifier 1 works on sample n while amplifier 2 works on sample
@@ -102,7 +105,7 @@ Review of the plan
      - The core is ready only when the nominal load is complete. Until
        then the correlators are clear, the window counter stopped,
        ``smp_valid`` low and core-side AXI accesses end in SLVERR.
-     - Top bench ``workload`` and ``reset`` (open)
+     - Top bench ``workload`` and ``reset``
    * - R9
      - The sample outputs leave 941 - 470 - 28 = 443 ps inside the
        block. Clock-to-output (103 ps for ``SDFHx1``, RVT, at SS) and
@@ -110,7 +113,8 @@ Review of the plan
      - Medium
      - The aligner's output registers stand in a row along the north
        edge, and the top's share is 280 ps with clock-to-output.
-     - Top placement run and sign-off timing (planned)
+     - Output registers placed next to their pins on run top-s96; the
+       port timing after the top's clock tree (planned)
    * - Not changed
      - Setting ``SEGMENTS`` to come nearest 24,000 cells per tile was
        read as adding logic to reach a size.
@@ -119,8 +123,8 @@ Review of the plan
        range, and each added segment makes the inverse finer. R6 and
        the hub's 154 um height (a 256 x 128 SRAM is 84 um tall) let 96
        segments fit.
-     - First tile synthesis, with ``SEGMENTS`` set from its cell count
-       (open)
+     - First tile synthesis: 17,417 cells at 64 segments and 20,506 at
+       96, so ``SEGMENTS`` is 96 (run record tile_sizing)
 
 Review of the interfaces and arithmetic
 =======================================
@@ -144,7 +148,9 @@ Review of the interfaces and arithmetic
      - The correlators take the inverted, scaled residue before dither
        removal, and the estimator closes the loop. The loop settles where
        both amplitude ratios are 1, whatever the signal power.
-     - Model run at two signal levels (planned)
+     - Model run at two signal levels (run record
+       calibration_signal_power): the gain settles within 0.2% with a
+       sine and with an idle input
    * - S2
      - A reset that enters the hub asynchronously can change a signal
        between the domains in mid-cycle while the other domain keeps
@@ -154,7 +160,8 @@ Review of the interfaces and arithmetic
      - Assertion and release of each reset both pass through its
        synchronizer, and the hub is reset synchronously.
      - Top bench ``reset``, each reset alone in mid-traffic with an access
-       in the first cycle after it (open)
+       in the first cycle after it, and the four-state reset simulation
+       (``make xcheck-top``)
    * - S3
      - A software table load that starts during a rebuild interleaves its
        chain words with the rebuild's, so the tiles end with a mix of two
@@ -165,7 +172,7 @@ Review of the interfaces and arithmetic
        load (the window is counted as dropped when that makes it too
        late). At 96 segments a rebuild behind a software load still ends
        within about 3,500 cycles.
-     - Top bench ``workload`` and ``regmap`` (open)
+     - Top bench ``workload`` and ``regmap``
    * - S4
      - ``jesd_sysref`` has no clock and no budget. Left unconstrained, it
        fails the check for unconstrained endpoints. Taken as asynchronous,
@@ -174,7 +181,8 @@ Review of the interfaces and arithmetic
      - Medium
      - ``jesd_sysref`` is synchronous to ``clk_core``, captured by one
        flip-flop, with 375 ps of input delay like the lane codes.
-     - Top bench ``sysref`` (open), sign-off timing (planned)
+     - Top bench ``sysref``; its budget in the early sign-off of the top
+       (``make early-top``)
    * - S5
      - An AXI write of two entries reads the SRAM word, changes it and
        writes it back. An estimator write to the same word between the
@@ -183,7 +191,7 @@ Review of the interfaces and arithmetic
      - The read-modify-write is atomic. An estimator word that arrives
        meanwhile waits in a one-word buffer and is written afterwards,
        so the estimator's entries win.
-     - Top bench ``workload`` (open)
+     - Top bench ``workload``
    * - S6
      - With the core settings in ``clk_reg`` registers, ``rst_reg_n``
        alone returns the weights, seeds, delays and window length to
@@ -192,14 +200,16 @@ Review of the interfaces and arithmetic
      - Medium
      - Core settings live in ``clk_core`` registers. Only ``rst_core_n``
        resets them and only a completed AXI write changes them.
-     - Top bench ``reset`` (open)
+     - Top bench ``reset``
    * - S7
      - Amplifier 2 sees only the 32 values of the 5-bit stage-3 code.
        With binary stage-3 weights each value falls at the start of an
        odd segment (f = 0), so the even bank and the interpolation
        multiplier of amplifier 2 are never used.
      - Medium
-     - Sub-radix-2 stage-3 weights. At 64 segments 16 values then fall
-       in even and 16 in odd segments, f is never 0, and the 32 values
-       read 53 of the 64 entries of table 2.
+     - Sub-radix-2 stage-3 weights, so f is never 0 and both banks and
+       the interpolation serve. At 96 segments the 32 values fall in 30
+       segments and read 58 of the 96 entries of table 2. The other 38
+       entries are still open: no input reads them, and mutants on them
+       survive.
      - Tile bench ``nominal`` and ``cubic``
