@@ -131,13 +131,15 @@ first cycle with ``rst_core_n`` high.
    * - Tile ``rst_n`` high
      - 5
    * - Nominal load on tile 0's ``dn_in``
-     - From 61: per amplifier one inverse gain, 16 idle cycles, 64 entries
+     - From 61: per amplifier one inverse gain, 16 idle cycles, 96 entries
    * - Settings load
-     - 81 words from 4 cycles after the last table word (1360 to 1440)
+     - 81 words from 4 cycles after the last table word
    * - First valid word, first strobe
-     - 1539, 5635
+     - 2051, 6147
    * - Rebuild after a strobe in cycle S
      - Same item schedule from S + 754
+   * - Software load written in the register-clock cycle ending at edge W
+     - First chain word 18 core cycles after W
    * - A core reset held low from record r for n records
      - Hub outputs reset from r + 4, tiles from r + 5 to r + n + 4, then the
        start-up above again from record r + n
@@ -284,7 +286,15 @@ window's table load ends.
    * - ``top_reset``
      - ``rst_reg_n`` alone low for 16 records (no effect on the samples),
        one window and its rebuild, ``rst_core_n`` alone low for 16 records,
-       the second nominal load and one more window
+       the second nominal load, weights, seeds and delays written through
+       the register port with a software load, 700 records of random and
+       corner codes in every lane, and one more window
+
+
+A rebuild whose load runs past the last record still starts, and the words
+past the end are dropped, so the cases carry the new tables as far as the
+record goes. The tables file of a top case ends with a block that gives the
+settings of the software loads the bench makes.
 
 
 Calibration runs
