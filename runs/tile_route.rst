@@ -48,8 +48,18 @@ equiv, routing, rtl and grid::
           after: ERROR: cycle 0: scan_out f is not tied low
 
 Power and IR drop failed because the tile bench checked that ``scan_out`` stays low,
-which the stitched chains do not. The bench no longer checks that inserted port. drc,
-clocks, gatesim, power, ir, bench, coverage and mutants did not finish in this run.
+which the stitched chains do not. The bench no longer checks that inserted port, and a
+second run (``--only gatesim,power,ir``, commit ``95a218c``) passed all three::
+
+  PASS  gatesim      14 of 14 items passed, 115 s
+  PASS  power        3 of 3 items passed, 167 s
+  PASS  ir           2 of 2 items passed, 235 s
+          note: static, with ideal supplies: VDD over its 14 pin shapes on M6; VSS over its 14 pin shapes on M6
+  figures: power_mw=10.41
+
+The tile draws 10.41 mW on the workload (2.55 mW of it in the clock), and its static
+drop is 3.05 mV, 0.44% of the supply, within the tile's share of 1.0%. drc, clocks,
+bench, coverage and mutants of the routed tile were not run to the end in this pass.
 
 Sign-off reads the fast-corner hold of the reset path at +5.7 ps, where the project's
 own extraction reads -6.3 ps; sign-off is the judge, and the difference is left for the

@@ -31,7 +31,7 @@ README was last changed in. No figure rests on the SRAM model yet.
 | Tile clock insertion, skew | at most 350 ps, 80 ps | 167.3 ps, 16.2 ps | tile-s96-route |
 | Root to tile flop | at most 595 ps, skew 100 ps | not built yet | |
 | SLVT share | at most 32% per level | tile 13.6% routed, top 10.3% at synthesis | tile-s96-route, CI |
-| Static IR drop | 1.0% tile, 2.0% top | not measured yet | |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top not measured yet | tile-s96-route |
 | East and west pin twins | equal offsets | 756 links, 0 apart | top-s96 |
 | Model agreement, flat timing | within 10 ps | not run yet | |
 | Tile size | about 24,000 cells | 24,442 routed (96 segments) | tile-s96-route |
@@ -47,8 +47,8 @@ designed floorplans, and the tile is routed to GDS with its LEF and Liberty at S
 FF. The design is **not signed off**. Open:
 
 - the top's clock tree, routing and GDS, and its sign-off run;
-- the tile's full sign-off run, of which drc, clocks, gatesim, power and ir have not
-  finished;
+- the tile's full sign-off run in one piece: slack, lvs, equiv, routing, rtl, grid,
+  gatesim, power and ir pass in separate runs, and drc and clocks are still to run;
 - flat timing, model agreement, root-to-flop insertion and IR drop at the top;
 - the top's own logic, at 39,717 cells against a ceiling of 30,000;
 - 38 of the 96 entries of amplifier 2's table, which no 5-bit stage-3 code reads.
