@@ -37,7 +37,7 @@ README was last changed in. No figure rests on the SRAM model yet.
 | Tile size | about 24,000 cells | 24,442 routed (96 segments) | tile-s96-route |
 | Top own logic | about 15,000 cells, ceiling 30,000 | 39,717 at synthesis (open) | top-s96 |
 | Coverage | 90% of lines and branches | tile 100% / 98.5%, top 99.4% / 97.7% | coverage runs |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20 | mutants run |
+| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30, 17 of 20; top 26 of 30, 19 of 20 | CI mutants runs |
 
 ## What is closed and what is open
 
@@ -47,8 +47,9 @@ designed floorplans, and the tile is routed to GDS with its LEF and Liberty at S
 FF. The design is **not signed off**. Open:
 
 - the top's clock tree, routing and GDS, and its sign-off run;
-- the tile's full sign-off run in one piece: slack, lvs, equiv, routing, rtl, grid,
-  gatesim, power and ir pass in separate runs, and drc and clocks are still to run;
+- the tile's full sign-off run in one piece: slack, clocks, sdc, constrained,
+  exceptions, crossings, lvs, equiv, routing, rtl, grid, gatesim, power and ir pass in
+  separate runs, and drc is still to run to the end;
 - flat timing, model agreement, root-to-flop insertion and IR drop at the top;
 - the top's own logic, at 39,717 cells against a ceiling of 30,000;
 - 38 of the 96 entries of amplifier 2's table, which no 5-bit stage-3 code reads.
@@ -66,7 +67,7 @@ Python 3 with NumPy.
 
 | Command | Result |
 |---|---|
-| `make ci` | the continuous-integration checks (the test command; about 25 minutes) |
+| `make ci` | the continuous-integration checks (the test command; 18 minutes on 15 cores) |
 | `make bench`, `make mutants` | sign-off bench and mutant checks at both levels |
 | `make cases` | regenerates the model's vectors in `tests/cases` |
 | `make tile-place`, `make tile-final`, `make tile-views` | the tile through placement, routing, and its views |
