@@ -60,8 +60,15 @@ second run (``--only gatesim,power,ir``, commit ``95a218c``) passed all three::
 The tile draws 10.41 mW on the workload (2.55 mW of it in the clock), and its static
 drop is 3.05 mV, 0.44% of the supply, within the tile's share of 1.0%. A third run
 (``--only drc,clocks,crossings,sdc,constrained,exceptions,goals``) passed clocks (10 of
-10), crossings, sdc, constrained and exceptions; its drc had not finished when this
-record was written. The tile's bench and mutants pass in CI on the same RTL (29 of 30,
+10, skew 23.6 ps and latency 191.6 ps at SS by sign-off's count), crossings, sdc,
+constrained, exceptions and drc::
+
+  PASS  drc          3 of 3 items passed, 1372 s
+          note: the deck ran on 36 of the die's 64 windows; --seed draws others
+          note: 14739 markers lie in 12 rules that stock blocks break too, and are not judged
+
+Its goals check had no bench figures to judge, since that run left the bench out; the
+bench runs give latency 15 and one sample per cycle. The tile's bench and mutants pass in CI on the same RTL (29 of 30,
 17 of 20 in control).
 
 Sign-off reads the fast-corner hold of the reset path at +5.7 ps, where the project's

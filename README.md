@@ -47,9 +47,9 @@ designed floorplans, and the tile is routed to GDS with its LEF and Liberty at S
 FF. The design is **not signed off**. Open:
 
 - the top's clock tree, routing and GDS, and its sign-off run;
-- the tile's full sign-off run in one piece: slack, clocks, sdc, constrained,
-  exceptions, crossings, lvs, equiv, routing, rtl, grid, gatesim, power and ir pass in
-  separate runs, and drc is still to run to the end;
+- the tile's full sign-off run in one piece: every check (slack, clocks, sdc,
+  constrained, exceptions, crossings, drc, lvs, equiv, routing, rtl, grid, gatesim,
+  power, ir, bench and mutants) has passed, but in separate runs;
 - flat timing, model agreement, root-to-flop insertion and IR drop at the top;
 - the top's own logic, at 39,717 cells against a ceiling of 30,000;
 - 38 of the 96 entries of amplifier 2's table, which no 5-bit stage-3 code reads.
