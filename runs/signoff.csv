@@ -1,0 +1,15 @@
+name,figure,value
+dbc_tile,bench_latency_cycles,15
+dbc_tile,bench_samples_per_cycle,1
+dbc_tile,cell_area_um2,3839.72
+dbc_tile,core_area_um2,5654.12
+dbc_tile,die_area_um2,5950.39
+dbc_tile,excepted_endpoints,0
+dbc_tile,exceptions,4
+dbc_tile,hold_slack_ns,0.005667
+dbc_tile,period_ns,0.941175
+dbc_tile,power_mw,10.41
+dbc_tile,setup_slack_ns,0.007741
+dbc_tile,synth_cells,20506
+dbc_tile,timed_endpoints,19748
+dbc_tile,wire_length_um,83372.8
