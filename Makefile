@@ -11,17 +11,19 @@ include flow/hudson_dbc.mk
 SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help cases bench mutants early check-floorplan check-faults ci signoff clean
+.PHONY: help cases bench mutants coverage early check-floorplan check-faults ci signoff scan-shift-final vt-share-final clean
 
 help:
 	@echo "make cases            regenerate the model's test vectors in tests/cases"
 	@echo "make bench            sign-off lock, design and bench checks at both levels"
 	@echo "make mutants          mutant runs of both benches"
+	@echo "make coverage         line and branch coverage of both benches"
 	@echo "make tile-place       tile through placement (also tile-synth, tile-floorplan, tile-abstract)"
-	@echo "make top-place        top through placement on the tile's abstract"
+	@echo "make top-place        top through placement on the tile's views (TOP_TILE_VIEWS)"
 	@echo "make early            sign-off early checks of both levels"
 	@echo "make check-floorplan  floorplan and scan targets of both placed levels"
 	@echo "make ci               what continuous integration runs"
+	@echo "make signoff          every level to GDS, sign-off and the own checks (hours, outside CI)"
 
 # Model vectors
 cases:
@@ -36,10 +38,32 @@ mutants:
 	signoff run signoff/dbc_tile.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants_tile
 	signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants_top
 
+coverage:
+	signoff run signoff/dbc_tile.toml -j $(SIGNOFF_CORES) --only coverage --out $(SIGNOFF_OUT)/coverage_tile
+	signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES) --only coverage --out $(SIGNOFF_OUT)/coverage_top
+
 # Constraints and taps before routing: the tile on its placed database, the top on its netlist
 early: tile-place top-synth
 	signoff run signoff/dbc_tile.toml -j $(SIGNOFF_CORES) --early $(TILE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early_tile
 	signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_synth.v --out $(SIGNOFF_OUT)/early_top
+
+# Every level from its committed files to GDS and views, then sign-off of the tile and the top and
+# the project's own checks of the whole. It takes hours and runs outside CI. Every step runs, and
+# the last line lists the steps that failed.
+SIGNOFF_OWN_CHECKS = tile-final-check top-check top-placed-check top-clock-check flat-timing view-agreement \
+  scan-shift-final xcheck-tile xcheck-top vt-share-final
+
+signoff:
+	@mkdir -p build/signoff
+	@failed=""; \
+	step() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	step tile-backend $(MAKE) --no-print-directory tile-backend; \
+	step signoff-tile signoff run signoff/dbc_tile.toml -j $(SIGNOFF_CORES); \
+	step top-final $(MAKE) --no-print-directory top-final; \
+	step signoff-top signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES); \
+	for check in $(SIGNOFF_OWN_CHECKS); do step $$check $(MAKE) --no-print-directory $$check; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # Continuous integration and own checks
 
@@ -68,7 +92,7 @@ TILE_XCHECK = python3 scripts/reset_xcheck.py --top dbc_tile --files $(TILE_RTL)
   --reset rst_n --hold "tile_id=4'd5" --watch $(TILE_CONTROLS)
 TILE_SHIFT = python3 scripts/scan_shift.py --top dbc_tile --chains 0-3 --models $(CLOCK_GATE_MODEL)
 
-.PHONY: ci ci-function ci-layout ci-top-layout ci-bench ci-mutants ci-xcheck ci-tile-place ci-tile-abstract \
+.PHONY: ci ci-function ci-layout ci-top-layout ci-bench ci-mutants ci-coverage ci-xcheck ci-tile-place ci-tile-abstract \
   ci-tile-checks ci-tile-bad ci-early-tile ci-early-bad ci-top-synth ci-early-top ci-top-vt ci-top-place \
   ci-top-checks xcheck-tile xcheck-top xcheck-bad tile-check tile-check-bad placed-check placed-check-bad \
   scan-shift-tile scan-shift-bad scan-shift-hub scan-shift-top early-tile early-top early-bad vt-share-top vt-share-bad \
@@ -78,10 +102,11 @@ TILE_SHIFT = python3 scripts/scan_shift.py --top dbc_tile --chains 0-3 --models 
 # The top is placed only when CI_TOP_PLACE=1, which adds about 35 minutes.
 ci:
 	rm -rf $(CI_LOGS)
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-function ci-layout $(if $(filter 1,$(CI_TOP_PLACE)),ci-top-layout)
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) TOP_TILE_VIEWS=$(TILE_ABSTRACT) ci-function ci-layout \
+	  $(if $(filter 1,$(CI_TOP_PLACE)),ci-top-layout)
 	@echo "ci: all steps passed"
 
-ci-function: ci-mutants ci-xcheck
+ci-function: ci-mutants ci-coverage ci-xcheck
 ci-layout: ci-tile-checks ci-tile-bad ci-early-tile ci-early-bad ci-early-top ci-top-vt
 ci-top-layout: ci-top-checks
 
@@ -91,6 +116,10 @@ ci-bench:
 
 ci-mutants: ci-bench
 	$(CI_STEP) mutants -- $(MAKE) --no-print-directory mutants
+
+# Line and branch coverage of the frozen RTL
+ci-coverage: ci-bench
+	$(CI_STEP) coverage -- $(MAKE) --no-print-directory coverage
 
 ci-xcheck:
 	$(CI_STEP) xcheck -- $(MAKE) --no-print-directory -k xcheck-tile xcheck-top xcheck-bad
@@ -200,8 +229,9 @@ scan-shift-bad: $(TILE_NETLIST)
 early-tile: $(TILE_ODB)
 	signoff run signoff/dbc_tile.toml -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early_tile
 
+# The top takes the views that its flow took: in CI, the placed tile's abstract
 early-top:
-	signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_synth.v \
+	signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES) -D tile_views=$(TOP_TILE_VIEWS) --early $(TOP_RESULTS)/1_synth.v \
 	  --out $(SIGNOFF_OUT)/early_top
 
 EARLY_BAD := $(CI_WORK)/early_bad
@@ -244,6 +274,19 @@ top-placed-check-bad: $(TOP_PLACED) $(TILE_ODB)
 $(TOP_NETLIST): $(TOP_PLACED)
 	mkdir -p $(dir $@)
 	NETLIST_ODB=$< NETLIST_OUT=$@ openroad -exit -no_splash scripts/write_placed_netlist.tcl
+
+# Every chain through the routed netlists of both levels, and the SLVT share of each
+TILE_FINAL_NETLIST = $(TILE_RESULTS)/6_final.v
+TOP_FINAL_NETLIST = $(TOP_RESULTS)/6_final.v
+
+scan-shift-final: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST)
+	python3 scripts/scan_shift.py --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) --top hudson_dbc \
+	  --chains 0-9 --clocks clk_core,clk_reg --models $(CLOCK_GATE_MODEL) $(SRAM_MODELS) --simulator verilator \
+	  --work build/signoff/scan_shift_final
+
+vt-share-final: $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST)
+	python3 scripts/vt_share.py --max-slvt $(SLVT_MAX) $(TILE_FINAL_NETLIST)
+	python3 scripts/vt_share.py --max-slvt $(SLVT_MAX) $(TOP_FINAL_NETLIST)
 
 # The hub's chains alone, with the tiles left empty, for a top placed without a tile netlist
 scan-shift-hub: $(TOP_NETLIST)

@@ -327,6 +327,45 @@ inverting output, so every stage of a hub chain inverts. Chains 0 to 7
 pass through the tiles as the RTL connects them.
 
 
+Clock tree
+==========
+
+Both clock pins enter at the notch's inner corner, where the horizontal
+channel between rows 1 and 2 meets the vertical channel between columns 2
+and 3. The tree has two parts, built in one hook around the tree builder.
+
+The hub's registers and clock gates get a tree from the tree builder. The
+tiles' and the SRAMs' clock pins are disconnected before it runs, so that
+the builder balances only the hub's own sinks and does not put the
+hardened blocks on its macro tree. Clock wires are timed as M5 wires, on
+which the tree is routed, instead of the platform's average of 51 ohm/um.
+
+The tiles get a trunk of their own, designed from the slot grid:
+
+* a ``BUFx16f`` root in the channel corner next to the ``clk_core`` pin;
+* one ``BUFx12f`` for each side of the hub column, at the centre of its
+  quarters, and one for each quarter of two by two slots, at the centre of
+  its four clock pins, which puts every quarter buffer in a vertical
+  channel;
+* ``BUFx12f`` repeaters along each span longer than 100 um, set along an
+  L that follows the channels.
+
+The quarters nearer the root are then delayed with ``BUFx4f`` cells ahead
+of their buffers until every quarter is within 8 ps of the latest one.
+
+Every register of the block is balanced to one arrival, the mean arrival
+at the tiles' flip-flops, which is the mean arrival at the tile clock pins
+plus the tile's own insertion (midway between the minimum and maximum
+clock tree paths of its slow view). Each of the hub's two trees gets a
+root buffer at its pin, and ``BUFx4f`` delay cells are put ahead of that
+buffer until the mean arrival at the hub's registers meets the target
+within 8 ps. Where the hub comes later than the tiles, the delay goes
+ahead of the tile trunk instead. The SRAMs' clock pins are then joined to
+the hub leaf buffer nearest each of them. The constraints are read again
+once the tree is balanced, so that the port budgets count from it, and
+timing is repaired.
+
+
 Results at placement
 ====================
 
@@ -365,18 +404,28 @@ Running the flow
 ================
 
 The flow is ORFS with the settings in ``flow/hudson_dbc/config.mk`` and the
-hooks beside it. Run it from the repository root:
+hooks beside it. The stages after placement read ``backend.mk``, which adds
+the clock tree (``cts.mk``) and routing (``route.mk``) settings. Run it from
+the repository root:
 
 .. code-block:: sh
 
    make top-synth top-place
    make top-check top-check-bad top-figures
+   make top-cts top-grt top-route top-final
 
 The targets come from ``flow/hudson_dbc.mk``, which the root Makefile
-includes. The results are in ``build/hudson_dbc/results/asap7/hudson_dbc/base``
-(``1_synth.v``, ``3_place.odb``). The tile's abstract is read from
-``build/dbc_tile/abstract``, its LEF and its slow Liberty (the fast one
-when it exists). Set ``TILE_VIEWS`` to read them from another folder.
+includes. Each stage keeps a stamp of the content of its inputs in
+``build/hudson_dbc/stamps`` and runs again when that content changes. The
+results are in ``build/hudson_dbc/results/asap7/hudson_dbc/base``
+(``1_synth.v``, ``3_place.odb``, ``4_cts.odb``, ``6_final.odb`` and
+``6_final.gds``). ``top-grt`` stops before detailed routing on any
+global-route overflow, a setup slack under -15 ps or a hold miss. The
+tile's views are read from ``build/dbc_tile/views``, which ``make
+tile-views`` writes from the routed tile. Set ``TOP_TILE_VIEWS`` to read
+them from another folder. CI places the top on the placed tile's abstract
+(``build/dbc_tile/abstract``), which has the same LEF pins and a timing
+view at each corner.
 
 ``top-check`` holds the placed database and the settings to the rules of
 this page and prints ``FLOORPLAN PASS`` or ``FLOORPLAN FAIL``:

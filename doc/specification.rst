@@ -738,3 +738,13 @@ The ASAP7 SRAM macros come with a typical timing view only and without a
 power model. Each counts as 2.5 mW in the IR drop analysis, and its timing
 arcs are derated by 10% instead of 5%. Any power, IR drop or timing
 result that includes an SRAM is therefore an estimate.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``505e30c``, the last commit that changed
+``rtl/``. Both benches reach more than 90% of lines and branches on it, and
+CI runs the coverage check of both levels from then on. A later change to
+the RTL needs a reason from a report, a review finding or a failing test,
+and that reason goes into its commit message.

@@ -117,11 +117,14 @@ $(TILE_PLACE_REPORT)/summary.txt: $(TILE_STAMPS)/place_report.sha256 | $(TILE_RE
 	  -r $(TILE_ROOT)/scripts/tile_place_image.py
 	test -s $(TILE_PLACE_REPORT)/tile_place.png
 
-# Abstract for the top: LEF and a slow-corner timing model
+# Abstract for the top before the tile is routed: LEF, and Liberty at SS, TT and FF, each corner in a session of its own
 $(TILE_ABSTRACT)/dbc_tile.lef: $(TILE_STAMPS)/abstract.sha256 | $(TILE_RESULTS)/3_place.odb
 	@mkdir -p $(TILE_ABSTRACT)
-	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=tile_abstract \
-	  DBC_ABSTRACT_DIR=$(TILE_ABSTRACT) DBC_SDC_VIEW=1
+	for corner in slow typical fast; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=tile_abstract_$$corner \
+	    DBC_ABSTRACT_DIR=$(TILE_ABSTRACT) DBC_VIEW_CORNER=$$corner DBC_SDC_VIEW=1 >/dev/null || exit 1; \
+	done
+	test -s $(TILE_ABSTRACT)/dbc_tile_ss.lib && test -s $(TILE_ABSTRACT)/dbc_tile_tt.lib && test -s $(TILE_ABSTRACT)/dbc_tile_ff.lib
 
 # Clock tree and the timing repair that follows it
 $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sha256 | $(TILE_RESULTS)/3_place.odb

@@ -4,28 +4,111 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_WORK ?= $(TOP_ROOT)/build/hudson_dbc
 TOP_FLOW_VARIANT ?= base
 TOP_RESULTS = $(TOP_WORK)/results/asap7/hudson_dbc/$(TOP_FLOW_VARIANT)
-TOP_CORES := 6
+TOP_CORES := 8
 
 # DFFHQx4 has no scan twin, so it is kept out of synthesis here: the platform overwrites any DONT_USE_CELLS set in the configuration.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Tile views: the routed tile's for the real pass; CI takes the placed tile's abstract
+TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/dbc_tile/views
+
 TOP_MAKE = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/hudson_dbc/config.mk \
-  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_FLOW_VARIANT) \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_FLOW_VARIANT) TILE_VIEWS=$(TOP_TILE_VIEWS) \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-check top-check-bad top-figures top-clean
+# The stages after placement read backend.mk, which includes config.mk and the stage files
+TOP_BACKEND = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/hudson_dbc/backend.mk \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_FLOW_VARIANT) TILE_VIEWS=$(TOP_TILE_VIEWS) \
+  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_LOGS = $(TOP_WORK)/logs/asap7/hudson_dbc/$(TOP_FLOW_VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/hudson_dbc/$(TOP_FLOW_VARIANT)
+TOP_CHECKS = $(TOP_WORK)/checks/$(TOP_FLOW_VARIANT)
+TOP_STAMPS = $(TOP_WORK)/stamps/$(TOP_FLOW_VARIANT)
+TOP_STAMP = cd $(TOP_ROOT) && flow/common/content_stamp.sh
 
-# Keep the netlist under the name that the early sign-off run takes
-top-synth:
-	$(TOP_MAKE) synth
+# Inputs of each stage
+TOP_RTL_FILES = $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
+TOP_VIEW_FILES = $(TOP_TILE_VIEWS)/dbc_tile.lef $(wildcard $(TOP_TILE_VIEWS)/dbc_tile*.lib)
+TOP_SYNTH_INPUTS = flow/hudson_dbc/config.mk constraints/hudson_dbc.sdc
+TOP_FLOORPLAN_INPUTS = flow/hudson_dbc/slot_grid.tcl flow/hudson_dbc/floorplan.tcl flow/hudson_dbc/pins.tcl \
+  flow/hudson_dbc/macro_place.tcl flow/hudson_dbc/pdn.tcl
+TOP_PLACE_INPUTS = flow/hudson_dbc/outputs.tcl flow/hudson_dbc/scan.tcl
+TOP_CTS_INPUTS = flow/hudson_dbc/backend.mk flow/hudson_dbc/cts.mk flow/hudson_dbc/clock_tree.tcl \
+  flow/hudson_dbc/clock_balance.tcl flow/hudson_dbc/port_registers.tcl
+TOP_ROUTE_INPUTS = flow/hudson_dbc/route.mk flow/hudson_dbc/grt_hold.tcl flow/dbc_tile/hold_patch.tcl \
+  flow/hudson_dbc/final_rc.tcl
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-check-bad \
+  top-figures top-clean top-force
+
+# Content stamps, one a stage, each taking the one before it
+$(TOP_STAMPS)/synth.sha256: top-force
+	@$(TOP_STAMP) $@ --text "$(TOP_DONT_USE)" $(TOP_RTL_FILES) $(TOP_VIEW_FILES) $(TOP_SYNTH_INPUTS)
+
+$(TOP_STAMPS)/floorplan.sha256: $(TOP_STAMPS)/synth.sha256 top-force
+	@$(TOP_STAMP) $@ --text "$$(cat $<)" $(TOP_FLOORPLAN_INPUTS)
+
+$(TOP_STAMPS)/place.sha256: $(TOP_STAMPS)/floorplan.sha256 top-force
+	@$(TOP_STAMP) $@ --text "$$(cat $<)" $(TOP_PLACE_INPUTS)
+
+$(TOP_STAMPS)/cts.sha256: $(TOP_STAMPS)/place.sha256 top-force
+	@$(TOP_STAMP) $@ --text "$$(cat $<)" $(TOP_CTS_INPUTS)
+
+$(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/cts.sha256 top-force
+	@$(TOP_STAMP) $@ --text "$$(cat $<)" $(TOP_ROUTE_INPUTS)
+
+top-force:
+
+# Synthesis, keeping the netlist under the name that the early sign-off run takes
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha256
+	$(TOP_MAKE) do-yosys-canonicalize do-yosys do-1_synth
 	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 
-top-floorplan:
-	$(TOP_MAKE) floorplan
+# Floorplan: slot grid, tiles and SRAMs, pins and power grid
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha256 | $(TOP_RESULTS)/1_synth.odb
+	$(TOP_MAKE) do-floorplan
 
-top-place:
-	$(TOP_MAKE) place
+# Placement with the output registers on the north edge and the hub's scan chains
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha256 | $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_MAKE) do-place
+
+# Hub tree, tile trunk, balance to the tiles' flops, and the timing repair that follows
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 | $(TOP_RESULTS)/3_place.odb
+	$(TOP_BACKEND) do-cts
+
+# Global route with repair; detailed routing starts only without overflow and with timing nearly met.
+# The top's gate allows 25 ps of setup miss; final timing is judged on extracted parasitics.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/4_cts.odb
+	rm -f $(TOP_REPORTS)/grt_timing.txt
+	$(TOP_BACKEND) do-5_1_grt
+
+$(TOP_CHECKS)/grt_gate.txt: $(TOP_RESULTS)/5_1_grt.odb
+	@mkdir -p $(TOP_CHECKS)
+	python3 $(TOP_ROOT)/scripts/tile_route_gate.py global --metrics $(TOP_LOGS)/5_1_grt.json \
+	  --timing $(TOP_REPORTS)/grt_timing.txt --log $(TOP_LOGS)/5_1_grt.log --report $@ --min-setup-ps -25 || \
+	  { mv $@ $@.failed; exit 1; }
+
+# Detailed route with antenna repair, then fill cells
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_CHECKS)/grt_gate.txt
+	$(TOP_BACKEND) do-5_2_route
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, extraction report and GDS
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/5_route.odb
+	$(TOP_BACKEND) do-finish
+	$(TOP_BACKEND) do-gds
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_CHECKS)/grt_gate.txt
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 TOP_CHECK = openroad -python -exit -no_splash $(TOP_ROOT)/scripts/check_floorplan.py
 TOP_BAD = $(TOP_WORK)/bad_cases

@@ -1,6 +1,13 @@
 include = "signoff/hudson_dbc.limits.toml"
 design = "design.json"
 
+# The top has 16 tiles and 56,000 cells of its own: give every tool four times its time
+patience = 4
+
+# Tile views from the routed tile; the early run before routing takes the placed tile's abstract
+[vars]
+tile_views = "build/dbc_tile/views"
+
 # Layout files (ORFS results of the top)
 [files]
 synth = "build/hudson_dbc/results/asap7/hudson_dbc/base/1_2_yosys.v"
@@ -12,10 +19,12 @@ gds = "build/hudson_dbc/results/asap7/hudson_dbc/base/6_final.gds"
 name = "fakeram_256x128"
 model = ["tests/models/fakeram_256x128.v"]
 
-# Lane tile, hardened once and placed sixteen times; views from the tile flow
+# Lane tile, hardened once and placed sixteen times; views and GDS from the routed tile
 [[macro]]
 name = "dbc_tile"
-lef = "build/dbc_tile/abstract/dbc_tile.lef"
+lef = "$tile_views/dbc_tile.lef"
+lib = { slow = "$tile_views/dbc_tile_ss.lib", typical = "$tile_views/dbc_tile_tt.lib", fast = "$tile_views/dbc_tile_ff.lib" }
+gds = "build/dbc_tile/results/asap7/dbc_tile/base/6_final.gds"
 
 # Functional and scan-shift modes, both from the one SDC (it reads SIGNOFF_MODE)
 [[mode]]
@@ -54,3 +63,7 @@ input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.33]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Each SRAM counts 2.5 mW, as the specification budgets it; the fakeram views have no power model
+[power]
+macro_mw.fakeram_256x128 = 2.5

@@ -7,8 +7,8 @@ export DESIGN_NAME = hudson_dbc
 export DESIGN_NICKNAME = hudson_dbc
 export PLATFORM = asap7
 
-# Tile abstract from the tile flow
-TILE_VIEWS ?= $(HUDSON_ROOT)/build/dbc_tile/abstract
+# Tile views from the routed tile: LEF, and Liberty at the slow and fast corners
+TILE_VIEWS ?= $(HUDSON_ROOT)/build/dbc_tile/views
 export TILE_LEF ?= $(TILE_VIEWS)/dbc_tile.lef
 TILE_LIB_SLOW ?= $(firstword $(wildcard $(TILE_VIEWS)/dbc_tile_ss.lib $(TILE_VIEWS)/dbc_tile.lib))
 TILE_LIB_FAST ?= $(firstword $(wildcard $(TILE_VIEWS)/dbc_tile_ff.lib) $(TILE_LIB_SLOW))

@@ -1,0 +1,19 @@
+# Top routing
+
+# Global route with repair at global-route parasitics and antenna repair, then detailed route.
+# Repair the worst fifth of the failing endpoints and skip the last gasp: on the full set, repair
+# after global route circled for 25 minutes around the lane codes of the row-3 tiles.
+export TNS_END_PERCENT = 20
+export SKIP_LAST_GASP = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Fill every row with plain fillers; decaps after routing could break spacing to the wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Buffer the few register inputs that hold repair leaves, before detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(HUDSON_FLOW)/grt_hold.tcl
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves out, for the final report
+export PRE_FINAL_REPORT_TCL = $(HUDSON_FLOW)/final_rc.tcl
