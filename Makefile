@@ -7,6 +7,7 @@ export TMPDIR ?= /tmp
 
 include flow/dbc_tile.mk
 include flow/hudson_dbc.mk
+include flow/top_checks.mk
 
 SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := build/signoff
@@ -60,7 +61,7 @@ signoff:
 	step tile-backend $(MAKE) --no-print-directory tile-backend; \
 	step signoff-tile signoff run signoff/dbc_tile.toml -j $(SIGNOFF_CORES); \
 	step top-final $(MAKE) --no-print-directory top-final; \
-	step signoff-top signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES); \
+	step signoff-top signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES) -D variant=$(TOP_FLOW_VARIANT); \
 	for check in $(SIGNOFF_OWN_CHECKS); do step $$check $(MAKE) --no-print-directory $$check; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
@@ -231,7 +232,7 @@ early-tile: $(TILE_ODB)
 
 # The top takes the views that its flow took: in CI, the placed tile's abstract
 early-top:
-	signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES) -D tile_views=$(TOP_TILE_VIEWS) --early $(TOP_RESULTS)/1_synth.v \
+	signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES) -D tile_views=$(TOP_TILE_VIEWS) -D variant=$(TOP_FLOW_VARIANT) --early $(TOP_RESULTS)/1_synth.v \
 	  --out $(SIGNOFF_OUT)/early_top
 
 EARLY_BAD := $(CI_WORK)/early_bad

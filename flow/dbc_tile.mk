@@ -40,9 +40,9 @@ TILE_FOR_RUNS := $(TILE_ROOT)/build/tile_be/for_runs
 TILE_CTS_INPUTS = flow/dbc_tile/backend.mk flow/dbc_tile/cts.mk flow/dbc_tile/clock_tree.tcl \
   flow/dbc_tile/cts_repair.tcl
 TILE_ROUTE_INPUTS = flow/dbc_tile/route.mk flow/dbc_tile/grt_hold.tcl flow/dbc_tile/hold_patch.tcl
-TILE_CHECK_INPUTS = scripts/tile_clock_check.tcl scripts/tile_stage_report.tcl scripts/tile_route_gate.py \
+TILE_CHECK_INPUTS = scripts/tile_clock_check.tcl scripts/tile_stage_report.tcl scripts/read_extracted.tcl scripts/tile_route_gate.py \
   scripts/tile_layout_image.py
-TILE_VIEWS_INPUTS = scripts/tile_views.tcl
+TILE_VIEWS_INPUTS = scripts/tile_views.tcl scripts/read_extracted.tcl
 
 # One check session on a database: the script, then the database, parasitics and corner
 TILE_CHECK = rm -f $(5); $(TILE_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/scripts/$(1) RUN_LOG_NAME_STEM=check_$(notdir $(basename $(5))) \

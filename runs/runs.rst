@@ -13,7 +13,7 @@ tile-s64         tile   30293d4    placement   +20.3      0         +9.4       -
 top-s64          top    8ae074b    placement   -162.5     -6,183    --         --        --     --           top_place
 tile-s96         tile   d3fdfc2    placement   +21.2      0         +9.4       --        --     3,348.7      tile_place
 top-s96          top    505e30c    placement   +33.0      0         -12.0      --        --     6,793.3      top_place
-tile-s96-route   tile   8bd1524    final       +12.5      0         -6.3       0         0      3,839.7      tile_route
+tile-s96-route   tile   8bd1524    final       +8.5       0         +8.0       0         0      3,839.7      tile_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -24,11 +24,11 @@ hold slack that has more than 40 ps of setup slack; one buffer was placed.
 ========================================  ==========================  ==========================
 Figure                                    After the tree              Final, extracted
 ========================================  ==========================  ==========================
-Clock insertion mean (min, max), SS       222.7 (210.1, 235.7) ps     167.3 (156.1, 172.3) ps
-Clock skew, SS                            25.6 ps                     16.2 ps
-Clock-pin slew, TT                        --                          13.9 ps
-Setup WNS, SS, own extraction             +6.6 ps                     +12.5 ps
-Hold WNS, FF, own extraction              -3.9 ps                     -6.3 ps (4 endpoints)
+Clock insertion mean (min, max), SS       222.7 (210.1, 235.7) ps     209.8 (192.6, 220.6) ps
+Clock skew, SS                            25.6 ps                     28.0 ps
+Clock-pin slew, TT                        --                          19.2 ps
+Setup WNS, SS, own extraction             +6.6 ps                     +8.5 ps
+Hold WNS, FF, own extraction              -3.9 ps                     +8.0 ps
 Global-route overflow                     --                          0
 Router markers                            --                          0
 Cells (without 972 taps) / buffers        24,388                      24,442 / 5,290
@@ -71,9 +71,8 @@ Its goals check had no bench figures to judge, since that run left the bench out
 bench runs give latency 15 and one sample per cycle. The tile's bench and mutants pass in CI on the same RTL (29 of 30,
 17 of 20 in control).
 
-Sign-off reads the fast-corner hold of the reset path at +5.7 ps, where the project's
-own extraction reads -6.3 ps; sign-off is the judge, and the difference is left for the
-top's flat timing, where a block loses 4 to 6 ps of hold. Utilization is 59.7% at
+Sign-off reads the fast-corner hold of the reset path at +5.7 ps, and the project's own
+extraction +8.0 ps. Utilization is 59.7% at
 placement, at the 60% of the specification, and 68.4% after the tree and repair buffers.
 
 .. image:: tile_route_s96.png
@@ -103,3 +102,20 @@ The run took 15 minutes on six cores. The mutant survivors are the write enables
 entries 3, 9, 87 and 93 of amplifier 2's table, which are among the 38 entries that no
 stage-3 code reads (finding S7 of the design review), so no bench can see them. This
 run is the one that the top's ``levels`` check reads from ``build/signoff/dbc_tile``.
+
+
+Extraction in the project's own checks
+======================================
+
+The first final column of the table above read +12.5 ps of setup, -6.3 ps of hold,
+167.3 ps of insertion and 16.2 ps of skew. Those figures, and the tile's first Liberty
+views, were taken without wire parasitics: ``extract_parasitics`` fills the database's
+own store, which the timer does not read, and the sessions never read a SPEF. The flat
+timing of the top showed it, where a clock-to-output arc of the view (``up_out[15]``,
+237.7 ps at 1.44 fF) matched a model written with no SPEF at all and was 338.5 ps with
+it. Every check session and the views now extract, write a SPEF, read it back and stop
+when more than 1,000 drivers stay unannotated (236 remain on the tile, against 24,523 before).
+The table now gives the figures of the corrected checks, and the views were written again
+(clock tree paths of 151.1 ps minimum and 189.5 ps maximum at SS for a rising clock, where
+they were 125.5 and 150.5 ps). Sign-off's
+own figures were not affected, since it extracts and reads its parasitics itself.

@@ -31,7 +31,8 @@ switch $parasitics {
     estimate_parasitics -global_routing
   }
   extracted {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    source [file join [file dirname [info script]] read_extracted.tcl]
+    read_extracted_parasitics [file rootname $report_file].spef
   }
   default {
     error "tile_clock_check.tcl: unknown parasitics '$parasitics' (placement, global_routing or extracted)"

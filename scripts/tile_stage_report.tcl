@@ -27,7 +27,8 @@ switch $parasitics {
     estimate_parasitics -placement
   }
   extracted {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    source [file join [file dirname [info script]] read_extracted.tcl]
+    read_extracted_parasitics [file rootname $report_file].spef
   }
   default {
     error "tile_stage_report.tcl: unknown parasitics '$parasitics' (placement or extracted)"

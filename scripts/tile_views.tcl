@@ -20,7 +20,8 @@ set ::env(DBC_SCAN_FREE) 0
 set ::clock_tree_built 1
 read_sdc $::env(DBC_TILE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+source [file join [file dirname [info script]] read_extracted.tcl]
+read_extracted_parasitics $views_dir/dbc_tile_$suffix.spef
 
 # Write the timing model
 set library_file $views_dir/dbc_tile_$suffix.lib

@@ -4,15 +4,17 @@ design = "design.json"
 # The top has 16 tiles and 56,000 cells of its own: give every tool four times its time
 patience = 4
 
-# Tile views from the routed tile; the early run before routing takes the placed tile's abstract
+# Tile views from the routed tile; the early run before routing takes the placed tile's abstract.
+# The top's results are those of the flow variant named here.
 [vars]
 tile_views = "build/dbc_tile/views"
+variant = "base"
 
 # Layout files (ORFS results of the top)
 [files]
-synth = "build/hudson_dbc/results/asap7/hudson_dbc/base/1_2_yosys.v"
-odb = "build/hudson_dbc/results/asap7/hudson_dbc/base/6_final.odb"
-gds = "build/hudson_dbc/results/asap7/hudson_dbc/base/6_final.gds"
+synth = "build/hudson_dbc/results/asap7/hudson_dbc/$variant/1_2_yosys.v"
+odb = "build/hudson_dbc/results/asap7/hudson_dbc/$variant/6_final.odb"
+gds = "build/hudson_dbc/results/asap7/hudson_dbc/$variant/6_final.gds"
 
 # Table SRAM, one per channel
 [[macro]]
