@@ -32,6 +32,10 @@ console shows one line when a step starts and one when it ends, and the last
    * - ``mutants``
      - ``bench``
      - ``make mutants``: mutant runs of both benches
+   * - ``coverage``
+     - ``bench``
+     - ``make coverage``: line and branch coverage of both benches, from
+       RTL freeze on
    * - ``xcheck``
      - sources
      - Reset simulations of both levels, and the broken dither
@@ -52,7 +56,8 @@ console shows one line when a step starts and one when it ends, and the last
      - Early sign-off with each broken SDC, in a copy of the project
    * - ``tile-abstract``
      - ``tile-place``
-     - ``make tile-abstract``: LEF and slow-corner Liberty of the tile
+     - ``make tile-abstract``: LEF, and Liberty at SS, TT and FF, of the
+       placed tile
    * - ``top-synth``
      - ``tile-abstract``
      - ``make top-synth`` on the tile's abstract
@@ -149,6 +154,30 @@ with a header that names the check it must fail.
    * - ``top-check``
      - The top's floorplan and hub scan (``scripts/check_floorplan.py``)
      - ``top-check-bad``
+   * - ``flat-timing``
+     - Routed netlists of both levels linked in ``sta``, the top's SPEF and
+       the tile's SPEF read for each of the 16 instances: setup at SS, hold
+       at SS and FF, in both modes, and no driver with loads left without
+       parasitics
+     - One tile's SPEF left out
+   * - ``view-agreement``
+     - Worst slack through every tile pin, with the tile's Liberty view and
+       flat, at SS (setup and hold) and FF (hold): at most 10 ps apart
+     - The slow view with every value scaled by 1.2
+   * - ``top-clock-check``
+     - Flat, at SS and TT: root to any tile flip-flop at most 595 ps, skew
+       over all 16 tiles at most 100 ps, each tile clock pin within 245 ps,
+       and the hub's mean arrival on both clocks against the tiles'
+     - A skew limit of 1 ps
+   * - ``scan-shift-final``, ``vt-share-final``
+     - As ``scan-shift-top`` and ``vt-share-top``, on the routed netlists of
+       both levels
+     - as above
+
+``make signoff`` runs the whole of both flows to GDS and the views, the
+sign-off command on the tile and then on the top, and every check of this
+table that needs a routed database. It takes several hours, so it runs
+outside CI, and its last line names every step that failed.
 
 The four faults that the tile's flow through placement must not pass are
 each caught by one of these checks, because the flow itself stops on none of

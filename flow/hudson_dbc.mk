@@ -40,8 +40,8 @@ TOP_CTS_INPUTS = flow/hudson_dbc/backend.mk flow/hudson_dbc/cts.mk flow/hudson_d
 TOP_ROUTE_INPUTS = flow/hudson_dbc/route.mk flow/hudson_dbc/grt_hold.tcl flow/dbc_tile/hold_patch.tcl \
   flow/hudson_dbc/final_rc.tcl
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-check-bad \
-  top-figures top-clean top-force
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-check \
+  top-check-bad top-figures top-clean top-force
 
 # Content stamps, one a stage, each taking the one before it
 $(TOP_STAMPS)/synth.sha256: top-force
@@ -101,6 +101,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/5_2_rout
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/5_route.odb
 	$(TOP_BACKEND) do-finish
 	$(TOP_BACKEND) do-gds
+
+# Picture of the routed top, drawn from its GDS
+top-picture: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_WORK)/figures
+	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd image=$(TOP_WORK)/figures/top_routed_$(TOP_FLOW_VARIANT).png -r $(TOP_ROOT)/scripts/tile_layout_image.py
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
