@@ -90,9 +90,11 @@ $(TILE_STAMPS)/views.sha256: $(TILE_STAMPS)/final.sha256 tile-force
 
 tile-force:
 
-# Synthesis
+# Synthesis, one flow step a call, because a parallel make would run the steps of one call side by side
 $(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth.sha256
-	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TILE_ORFS) do-yosys-canonicalize
+	$(TILE_ORFS) do-yosys
+	$(TILE_ORFS) do-1_synth
 	python3 $(TILE_ROOT)/scripts/vt_share.py --max-slvt 32 $(TILE_RESULTS)/1_2_yosys.v >$(TILE_WORK)/synth_vt_share.txt || \
 	  { cat $(TILE_WORK)/synth_vt_share.txt; exit 1; }
 	cat $(TILE_WORK)/synth_vt_share.txt
@@ -162,7 +164,9 @@ $(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/route.sha256 | $(TILE_CHECKS)/grt_
 	$(TILE_BACKEND) do-5_2_route
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route.sha256 | $(TILE_RESULTS)/5_2_route.odb
-	$(TILE_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_BACKEND) do-5_3_fillcell
+	$(TILE_BACKEND) do-5_route
+	$(TILE_BACKEND) do-5_route.sdc
 
 # Final database, extraction report and GDS
 $(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/final.sha256 | $(TILE_RESULTS)/5_route.odb

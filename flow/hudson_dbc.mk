@@ -61,9 +61,12 @@ $(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/cts.sha256 top-force
 
 top-force:
 
-# Synthesis, keeping the netlist under the name that the early sign-off run takes
+# Synthesis, keeping the netlist under the name that the early sign-off run takes. Each flow step is
+# a call of its own, because a parallel make would run the steps of one call side by side.
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha256
-	$(TOP_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_MAKE) do-yosys-canonicalize
+	$(TOP_MAKE) do-yosys
+	$(TOP_MAKE) do-1_synth
 	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 
 # Floorplan: slot grid, tiles and SRAMs, pins and power grid
@@ -95,7 +98,9 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_CHECKS)/grt_gat
 	$(TOP_BACKEND) do-5_2_route
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/5_2_route.odb
-	$(TOP_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_BACKEND) do-5_3_fillcell
+	$(TOP_BACKEND) do-5_route
+	$(TOP_BACKEND) do-5_route.sdc
 
 # Final database, extraction report and GDS
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/5_route.odb
