@@ -33,7 +33,11 @@ Review of the plan
      - High
      - Every register on both clocks is balanced to the mean arrival at
        the tile flip-flops. The budget table includes clock-to-output.
-     - Top clock tree run and sign-off timing (planned)
+     - Top clock tree, second pass (run top-s96-v2): the hub's
+       ``clk_core`` and ``clk_reg`` registers at 471.5 and 469.3 ps
+       against the tiles' flops at 475.6 ps, and the port registers on
+       trees of their own. Port and link timing after routing is in the
+       top's sign-off run (first pass, run top-s96-route)
    * - R2
      - Twice 941.176 ps is 1882.352 ps, not 1882.35 ps. The difference is
        above the timer's tolerance, so every crossing from ``clk_reg`` to
@@ -113,8 +117,10 @@ Review of the plan
      - Medium
      - The aligner's output registers stand in a row along the north
        edge, and the top's share is 280 ps with clock-to-output.
-     - Output registers placed next to their pins on run top-s96; the
-       port timing after the top's clock tree (planned)
+     - Output registers placed next to their pins on run top-s96, and
+       clocked from a tree of their own at 463 to 483 ps on run
+       top-s96-v2; the port timing is in the top's sign-off run (first
+       pass, run top-s96-route)
    * - Not changed
      - Setting ``SEGMENTS`` to come nearest 24,000 cells per tile was
        read as adding logic to reach a size.
