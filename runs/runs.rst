@@ -14,6 +14,10 @@ top-s64          top    8ae074b    placement   -162.5     -6,183    --         -
 tile-s96         tile   d3fdfc2    placement   +21.2      0         +9.4       --        --     3,348.7      tile_place
 top-s96          top    505e30c    placement   +33.0      0         -12.0      --        --     6,793.3      top_place
 tile-s96-route   tile   8bd1524    final       +8.5       0         +8.0       0         0      3,839.7      tile_route
+tile-s96-sign    tile   c48f4dd    sign-off    +7.7       0         +5.7       0         0      3,839.7      tile_route
+top-s96-views    top    e4e19d1    placement   +53.1      0         -12.2      --        --     --           top_route
+top-s96-base     top    --         global rt   -28.8      -5,520    +9.6       0         --     --           top_route
+top-s96-v2       top    c18dccf    global rt   -26.4      -34.5     +9.6       0         --     --           top_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -18,59 +18,73 @@ left free in the north-east for the sample-clock buffer.*
 
 The figures come from the runs named in the last column, recorded under `runs/`
 (`runs/runs.rst`), on the commits given there. Bench figures are from the commit this
-README was last changed in. No figure rests on the SRAM model yet.
+README was last changed in. Top figures that include an SRAM rest on the fakeram model
+(typical view only, 2.5 mW each) and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 941.175 ps | met in every mode | tile: sign-off slack passes, +12.5 ps own extraction; top: +33.0 ps at placement, ideal clocks | tile-s96-route, top-s96 |
-| Hold at SS and FF | met | tile: sign-off slack passes; own extraction -6.3 ps at FF on 4 reset-path endpoints | tile-s96-route |
+| Setup at SS, 941.175 ps | met in every mode | tile: sign-off passes (+7.7 ps); top: +19.1 ps after the tree, -26.4 ps after global routing (placement and global-route parasitics) | tile-s96-signoff, top-s96-v2 |
+| Hold at SS and FF | met | tile: sign-off passes (+5.7 ps); top: +9.6 ps after global routing | tile-s96-signoff, top-s96-v2 |
 | Tile latency | at most 16 cycles, equal in every tile | 15 cycles in the tile, 16 at the top in every lane | benches, workload |
 | Throughput | 1 sample per tile per cycle, 16 in all | 1 (tile), 16 (top) | benches, workload |
 | Tile utilization | 60% | 59.7% at placement, 68.4% routed | tile-s96, tile-s96-route |
 | Channels between tiles | at most 10 um | 9.834 to 9.960 um | top-s96 |
-| Tile clock insertion, skew | at most 350 ps, 80 ps | 167.3 ps, 16.2 ps | tile-s96-route |
-| Root to tile flop | at most 595 ps, skew 100 ps | not built yet | |
-| SLVT share | at most 32% per level | tile 13.6% routed, top 10.3% at synthesis | tile-s96-route, CI |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top not measured yet | tile-s96-route |
+| Tile clock insertion, skew | at most 350 ps, 80 ps | 209.8 ps mean (220.6 max), 28.0 ps at SS | tile-s96-route |
+| Root to tile clock pin | 245 ps (plan) | 297.4 ps mean, 10 ps spread, at SS with placement parasitics (open) | top-s96-v2 |
+| Root to tile flop | at most 595 ps, skew 100 ps | about 476 ps mean at SS by the tile view's insertion; flat check not run on a routed top | top-s96-v2 |
+| Hub registers against tile flops (R1) | balanced | 471.5 and 469.3 ps (clk_core, clk_reg) against 475.6 ps | top-s96-v2 |
+| SLVT share | at most 32% per level | tile 13.6% routed, top 11.7% at synthesis | tile-s96-route, CI |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top not measured | tile-s96-signoff |
 | East and west pin twins | equal offsets | 756 links, 0 apart | top-s96 |
-| Model agreement, flat timing | within 10 ps | not run yet | |
+| Model agreement, flat timing | within 10 ps | not run on a routed top (scripts in place) | |
 | Tile size | about 24,000 cells | 24,442 routed (96 segments) | tile-s96-route |
 | Top own logic | about 15,000 cells, ceiling 30,000 | 39,717 at synthesis (open) | top-s96 |
-| Coverage | 90% of lines and branches | tile 100% / 98.5%, top 99.4% / 97.7% | coverage runs |
-| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30, 17 of 20; top 26 of 30, 19 of 20 | CI mutants runs |
+| Coverage | 90% of lines and branches | tile 100% / 98.5%, top 99.4% / 97.7% | CI coverage |
+| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30, 17 of 20; top 26 of 30, 19 of 20 | CI mutants |
 
 ## What is closed and what is open
 
 The specification, the reference model, the RTL of both levels, the benches, the
-constraints by mode and both flows are in place. Both levels reach a placed database on
-designed floorplans, and the tile is routed to GDS with its LEF and Liberty at SS, TT and
-FF. The design is **not signed off**. Open:
+constraints by mode and both flows are in place. **The tile is signed off**: one whole
+sign-off run of the routed tile gave SIGNOFF PASS with all 27 checks passed
+(`runs/tile_route.rst`), and its LEF and Liberty at SS, TT and FF are written from the
+routed tile with extracted parasitics. The top has a designed clock tree (a tile trunk
+from the notch corner, the hub's tree balanced to the tiles' flops, and trees of their own
+for the port registers) and routes globally without overflow (`runs/top_route.rst`).
 
-- the top's clock tree, routing and GDS, and its sign-off run;
-- the tile's full sign-off run in one piece: every check (slack, clocks, sdc,
-  constrained, exceptions, crossings, drc, lvs, equiv, routing, rtl, grid, gatesim,
-  power, ir, bench and mutants) has passed, but in separate runs;
-- flat timing, model agreement, root-to-flop insertion and IR drop at the top;
+The design as a whole is **not signed off**. Open:
+
+- the top's detailed routing, GDS and sign-off run, and with them flat timing, model
+  agreement, the root-to-flop clock check and the top's IR drop, whose scripts are in
+  place (`make flat-timing view-agreement top-clock-check`);
+- the tile clock pins at about 297 ps from the root, against the plan's 245 ps, because
+  the hub's tree sets the common arrival;
+- the chain-A scan output, 26.4 ps short of setup after global routing;
 - the top's own logic, at 39,717 cells against a ceiling of 30,000;
-- 38 of the 96 entries of amplifier 2's table, which no 5-bit stage-3 code reads.
+- 38 of the 96 entries of amplifier 2's table, which no 5-bit stage-3 code reads, and the
+  four tile mutants on their write enables that no bench can see.
 
-RTL freeze has not been declared.
+The open items stand in `signoff/pending`. RTL freeze is declared at commit `505e30c`,
+the last commit that changed `rtl/`; a later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (run `signoff help`), which
 judges every level, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform and
-fakeram macros, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and
+fakeram macros, Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and
 Python 3 with NumPy.
 
 ## Use
 
 | Command | Result |
 |---|---|
-| `make ci` | the continuous-integration checks (the test command; 18 minutes on 15 cores) |
-| `make bench`, `make mutants` | sign-off bench and mutant checks at both levels |
+| `make ci` | the continuous-integration checks (the test command; 26 minutes on 15 cores beside a routing run) |
+| `make bench`, `make mutants`, `make coverage` | sign-off bench, mutant and coverage checks at both levels |
 | `make cases` | regenerates the model's vectors in `tests/cases` |
-| `make tile-place`, `make tile-final`, `make tile-views` | the tile through placement, routing, and its views |
-| `make top-synth top-place top-check` | the top through placement, and its floorplan check |
+| `make tile-place`, `make tile-backend` | the tile through placement; then its tree, routing, GDS, checks and views |
+| `make top-place`, `make top-final` | the top through placement; then its tree, routing and GDS |
+| `make flat-timing view-agreement top-clock-check` | the checks of the routed hierarchy |
+| `make signoff` | every level to GDS, sign-off of both and every check of the routed design (hours) |
 
 The documents are in `doc/`, starting with `doc/index.rst`.
