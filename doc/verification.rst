@@ -202,12 +202,10 @@ memory and reports how many pins they connect (1,532 in the placed tile).
 Results
 =======
 
-``make ci`` was timed once on a fresh clone of the repository with the
-uncommitted files of the working tree laid over it, ``build`` as a plain
-folder and an empty ``HOME``, on three jobs with ``SIGNOFF_CORES=2`` and
-four threads for each flow stage. It took 23 minutes and failed on two
-steps, the top's bench and the top's reset simulation. The mutant step did
-not run, because it waits for the benches. Every layout step passed.
+``make ci`` was run through ``.ci/run`` on a fresh clone (commit
+``b46cb0b``) with an empty ``HOME``, on three jobs, while a detailed
+routing run of the top used 14 threads beside it. Every step passed, and
+the whole took 25 minutes 41 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -216,57 +214,47 @@ not run, because it waits for the benches. Every layout step passed.
    * - Step
      - Time (s)
      - Result
-   * - ``tile-place``
-     - 703
-     - Passed: 19,683 cells, 4,805 scan flip-flops, 59.7% utilization
-   * - ``tile-checks``
-     - 149
-     - Passed: four chains of 1,201 or 1,202 flip-flops, 1,027 bits
-       shifted through them
-   * - ``tile-bad``
-     - 184
-     - Every broken input rejected
-   * - ``early-tile``
-     - 162
-     - Passed (``SIGNOFF PARTIAL``)
-   * - ``early-bad``
-     - 209
-     - Both broken SDC files rejected (``constrained`` and ``sdc``)
-   * - ``tile-abstract``
-     - 28
-     - Passed
-   * - ``top-synth``
-     - 329
-     - Passed
-   * - ``top-vt``
-     - 0
-     - Passed: 10.3% SLVT cells in the top's netlist
-   * - ``early-top``
-     - 161
-     - Passed (``SIGNOFF PARTIAL``). The tile has no Liberty view in the
-       top's configuration yet, so paths into the tiles are not judged
-   * - ``bench``
-     - 297
-     - Failed: top run ``test=sysref`` counts two re-phasings where the
-       bench plans one. The tile's bench passed
    * - ``xcheck``
-     - 194
-     - Failed: ``s_axi_bresp`` and ``s_axi_rresp`` are unknown after the
-       reset, because ``dbc_axi_regs`` loads them only when it answers. The
-       tile passed
+     - 160
+     - Passed at both levels, and the broken dither rejected
+   * - ``bench``
+     - 172
+     - Passed: 7 tile runs and 4 top runs
+   * - ``coverage``
+     - 312
+     - Passed: tile 100% of lines and 98.5% of branches, top 99.4% and
+       97.7%
+   * - ``mutants``
+     - 1,368
+     - Passed: tile 29 of 30 and 17 of 20 in control, top 26 of 30 and 19
+       of 20
+   * - ``tile-place``
+     - 696
+     - Passed
+   * - ``tile-checks``, ``tile-bad``
+     - 177, 251
+     - Passed, and every broken input rejected
+   * - ``early-tile``, ``early-bad``
+     - 160, 283
+     - Passed (``SIGNOFF PARTIAL``), and both broken SDC files rejected
+   * - ``tile-abstract``
+     - 144
+     - Passed: LEF and Liberty at SS, TT and FF of the placed tile
+   * - ``top-synth``, ``top-vt``
+     - 252, 1
+     - Passed: 11.7% SLVT cells in the top's netlist
+   * - ``early-top``
+     - 89
+     - Passed (``SIGNOFF PARTIAL``), with paths into the tiles judged by
+       the abstract's views
 
-In an earlier run of the same steps, the mutants of the tile passed (29 of
-30 over all modules and 17 of 20 in control logic caught, the survivors all
-in the table's write enables), and those of the top are open, as
-``tb/pending`` lists, because the top's workload run does not yet pass on
-the RTL as Yosys reads it.
+The tile's four surviving mutants are the write enables of entries 3, 9, 87
+and 93 of amplifier 2's table. The model shows that no 5-bit stage-3 code
+reads any of the four (they are among the 38 unread entries of finding S7
+of the design review), so no bench can see them, and they stay listed.
 
-The top was placed once on four threads in 26 minutes (floorplan and
-placement), and ``make top-check top-check-bad top-placed-check
-top-placed-check-bad scan-shift-top`` was run on it. The floorplan check
-passed with its bad cases rejected, and all ten scan chains passed the
-shift simulation through the 16 tiles in 10 minutes. The placed-top check
-failed on the channels: 17 of the 22 channels between tiles are 10.026 or
-10.032 um wide, above the 10 um limit, because the slot origins are rounded
-to the nearest 0.048 and 0.192 um instead of downwards. The tile pins of all
-756 links between neighbouring tiles line up.
+The top's layout steps (``CI_TOP_PLACE=1``) were not part of this run. The
+routed levels' checks (``flat-timing``, ``view-agreement``,
+``top-clock-check``, ``scan-shift-final``) have been run only on the top
+after its clock tree, with estimated parasitics, and not yet on a routed
+top.
