@@ -54,15 +54,19 @@ early: tile-place top-synth
 SIGNOFF_OWN_CHECKS = tile-final-check top-check top-placed-check top-clock-check flat-timing view-agreement \
   scan-shift-final xcheck-tile xcheck-top vt-share-final
 
+# The sub-makes are called through a variable of their own, so that a dry run (make -n) prints the
+# recipe instead of running the sign-off steps in it.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
 signoff:
 	@mkdir -p build/signoff
 	@failed=""; \
 	step() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
-	step tile-backend $(MAKE) --no-print-directory tile-backend; \
+	step tile-backend $(SIGNOFF_MAKE) tile-backend; \
 	step signoff-tile signoff run signoff/dbc_tile.toml -j $(SIGNOFF_CORES); \
-	step top-final $(MAKE) --no-print-directory top-final; \
+	step top-final $(SIGNOFF_MAKE) top-final; \
 	step signoff-top signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES) -D variant=$(TOP_FLOW_VARIANT); \
-	for check in $(SIGNOFF_OWN_CHECKS); do step $$check $(MAKE) --no-print-directory $$check; done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do step $$check $(SIGNOFF_MAKE) $$check; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
