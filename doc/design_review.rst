@@ -36,8 +36,8 @@ Review of the plan
      - Top clock tree, second pass (run top-s96-v2): the hub's
        ``clk_core`` and ``clk_reg`` registers at 471.5 and 469.3 ps
        against the tiles' flops at 475.6 ps, and the port registers on
-       trees of their own. Port and link timing after routing is in the
-       top's sign-off run (first pass, run top-s96-route)
+       trees of their own. Port and link timing after routing is open,
+       since the top has no routed database yet
    * - R2
      - Twice 941.176 ps is 1882.352 ps, not 1882.35 ps. The difference is
        above the timer's tolerance, so every crossing from ``clk_reg`` to
@@ -119,8 +119,8 @@ Review of the plan
        edge, and the top's share is 280 ps with clock-to-output.
      - Output registers placed next to their pins on run top-s96, and
        clocked from a tree of their own at 463 to 483 ps on run
-       top-s96-v2; the port timing is in the top's sign-off run (first
-       pass, run top-s96-route)
+       top-s96-v2; the port timing after routing is open, since the top
+       has no routed database yet
    * - Not changed
      - Setting ``SEGMENTS`` to come nearest 24,000 cells per tile was
        read as adding logic to reach a size.
