@@ -127,8 +127,8 @@ below the notch, which carries the 96 sample wires of the six tiles in
 columns 3 to 5 west to the hub on about 180 tracks of M4 and M6. Lane codes
 for the upper rows and the samples of row 0 cross the tiles on M7, which
 offers 1,125 tracks over a 72 um tile against fewer than 70 needed in any
-column. The global routing of the top (planned) measures the congestion
-of the channels.
+column. The top's global routing (run top-s96-v2) ended without overflow,
+with M7 at 2.2% and M2 at 20.9% of their resources.
 
 
 Latency
@@ -241,8 +241,8 @@ The hub's registers on both clocks are balanced to the mean arrival at the
 tile flip-flops. A hub register clocked near the root (about 245 ps) would
 have opened a 300 ps offset
 against the tiles, which is more than any port or chain margin above. The
-clock tree runs of the tile and the top (planned) measure the insertion
-and skew.
+clock tree runs of the tile (run tile-s96-route) and the top (run
+top-s96-v2) measure the insertion and skew.
 
 
 IR drop
