@@ -46,8 +46,9 @@ Review of the plan
      - Periods of 941.175 ps and 1882.35 ps, exactly 2:1 and each a
        little shorter than the true period.
      - Early sign-off of the top (``make early-top``): both periods
-       accepted, no STA-1010. The crossing paths at one core period with
-       the top's full timing (planned)
+       accepted, no STA-1010. The top after its clock tree (run
+       top-s96-v2) times the crossings at one core period, with setup at
+       +19.1 ps over all paths
    * - R3
      - A collect command taken by each tile on arrival reaches tile p one
        cycle after tile p-1, so neighbours send their snapshot words at
