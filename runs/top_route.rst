@@ -88,3 +88,27 @@ The second pass's global-route database was lost: its flow step returned an erro
 the database was written (``mv: cannot stat 5_1_grt.tmp.log``, the step's own log having
 already been moved), and make deleted the target. There was no time to route it again in
 this session, so the first pass was taken through detailed routing instead.
+
+Checks of the hierarchy after the tree
+--------------------------------------
+
+The project's checks of the routed hierarchy were run on the second pass after its tree,
+with the top's parasitics estimated from placement and each tile's extracted SPEF
+(``make top-clock-check-slow view-agreement-slow`` with ``FLAT_TOP_NETLIST`` and
+``FLAT_TOP_SPEF`` written from ``4_cts.odb``)::
+
+  tile flops: insertion max 573.8 ps at u_tile_b6/u_table2.g_entry[43].entry[5]$_DFF_P_/CLK, limit 595.0 ps
+  tile flops: skew 41.0 ps, limit 100.0 ps, mean 556.8 ps
+  hub clk_core flops mean 532.4 ps, -24.4 ps from the tile flop mean
+  FAIL tile clock pin: 355.3 ps at u_tile_b6/clk_core, limit 245.0 ps
+  FAIL setup: 2165 pins differ by more than 10.0 ps, worst +104.51 ps at u_tile_b0/scan_in[1]
+  FAIL hold: 1684 pins differ by more than 10.0 ps, worst -55.12 ps at u_tile_b0/scan_in[1]
+
+Root to tile flop and its skew are within the specification's 595 and 100 ps. The clock
+pin is taken at the first cell inside each tile, so it counts the tile's own wire to its
+root buffer, and the estimate times the top's clock wires at the platform's average
+resistance. The tile's views are optimistic against flat timing on almost every pin, by
+up to 104.5 ps. Part of it is the reference of the port budgets, which flat timing takes
+from the mean over the tiles' flops as well (554.6 ps against 531.2 ps); the rest lies in
+the views, which have one table for each arc and ignore the clock's slew at the tile pin.
+Neither check has run on a routed top.

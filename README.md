@@ -30,13 +30,14 @@ README was last changed in. Top figures that include an SRAM rest on the fakeram
 | Tile utilization | 60% | 59.7% at placement, 68.4% routed | tile-s96, tile-s96-route |
 | Channels between tiles | at most 10 um | 9.834 to 9.960 um | top-s96 |
 | Tile clock insertion, skew | at most 350 ps, 80 ps | 209.8 ps mean (220.6 max), 28.0 ps at SS | tile-s96-route |
-| Root to tile clock pin | 245 ps (plan) | 297.4 ps mean, 10 ps spread, at SS with placement parasitics (open) | top-s96-v2 |
-| Root to tile flop | at most 595 ps, skew 100 ps | about 476 ps mean at SS by the tile view's insertion; flat check not run on a routed top | top-s96-v2 |
+| Root to tile clock pin | 245 ps (plan) | 297.4 ps mean and 10 ps spread in the flow, 355.3 ps at most in the flat check, at SS (open) | top-s96-v2 |
+| Root to tile flop | at most 595 ps, skew 100 ps | 532.8 to 573.8 ps, skew 41.0 ps, flat at SS after the tree with estimated parasitics (not yet on a routed top) | top-s96-v2 |
 | Hub registers against tile flops (R1) | balanced | 471.5 and 469.3 ps (clk_core, clk_reg) against 475.6 ps | top-s96-v2 |
 | SLVT share | at most 32% per level | tile 13.6% routed, top 11.7% at synthesis | tile-s96-route, CI |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top not measured | tile-s96-signoff |
 | East and west pin twins | equal offsets | 756 links, 0 apart | top-s96 |
-| Model agreement, flat timing | within 10 ps | not run on a routed top (scripts in place) | |
+| Model agreement | within 10 ps | fails: up to 104.5 ps on 2,165 of 2,234 tile pins, after the tree with estimated parasitics (open) | top-s96-v2 |
+| Flat timing | met | not run on a routed top (open) | |
 | Tile size | about 24,000 cells | 24,442 routed (96 segments) | tile-s96-route |
 | Top own logic | about 15,000 cells, ceiling 30,000 | 39,717 at synthesis (open) | top-s96 |
 | Coverage | 90% of lines and branches | tile 100% / 98.5%, top 99.4% / 97.7% | CI coverage |
@@ -59,6 +60,8 @@ The design as a whole is **not signed off**. Open:
   place (`make flat-timing view-agreement top-clock-check`);
 - the tile clock pins at about 297 ps from the root, against the plan's 245 ps, because
   the hub's tree sets the common arrival;
+- the tile's Liberty views against flat timing: up to 104.5 ps apart on the top after its
+  tree, the views being the more optimistic;
 - the chain-A scan output, 26.4 ps short of setup after global routing;
 - the top's own logic, at 39,717 cells against a ceiling of 30,000;
 - 38 of the 96 entries of amplifier 2's table, which no 5-bit stage-3 code reads, and the
