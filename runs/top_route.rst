@@ -86,8 +86,19 @@ on the top, and the second pass failed it. The gate now allows 30 ps on the top.
 
 The second pass's global-route database was lost: its flow step returned an error after
 the database was written (``mv: cannot stat 5_1_grt.tmp.log``, the step's own log having
-already been moved), and make deleted the target. There was no time to route it again in
-this session, so the first pass was taken through detailed routing instead.
+already been moved), and make deleted the target. The first pass was started through detailed
+routing instead, and stopped when its first iteration showed that it would not end within
+the session. The second pass's global route was then run again from its clock tree
+database, with the same result, and passed the gate (``make top-grt
+TOP_FLOW_VARIANT=v2``)::
+
+  overflow 0
+  setup_ws_ps -26.419
+  hold_ws_ps 9.616
+  cells 68587
+  result PASS
+
+Detailed routing, the GDS and the top's sign-off run start from that database.
 
 Checks of the hierarchy after the tree
 --------------------------------------
