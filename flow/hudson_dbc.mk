@@ -4,7 +4,7 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_WORK ?= $(TOP_ROOT)/build/hudson_dbc
 TOP_FLOW_VARIANT ?= base
 TOP_RESULTS = $(TOP_WORK)/results/asap7/hudson_dbc/$(TOP_FLOW_VARIANT)
-TOP_CORES := 8
+TOP_CORES := 12
 
 # DFFHQx4 has no scan twin, so it is kept out of synthesis here: the platform overwrites any DONT_USE_CELLS set in the configuration.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -43,7 +43,7 @@ TOP_CTS_INPUTS = flow/hudson_dbc/backend.mk flow/hudson_dbc/cts.mk flow/hudson_d
 TOP_ROUTE_INPUTS = flow/hudson_dbc/route.mk flow/hudson_dbc/grt_rules.tcl flow/hudson_dbc/grt_balance.tcl \
   flow/hudson_dbc/grt_hold.tcl
 TOP_ECO_INPUTS = flow/hudson_dbc/eco.mk flow/hudson_dbc/route_eco.tcl flow/hudson_dbc/route_eco_apply.tcl \
-  flow/hudson_dbc/final_rc.tcl
+  flow/hudson_dbc/final_rc.tcl flow/hudson_dbc/final_report.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-check \
   top-check-bad top-figures top-clean top-force

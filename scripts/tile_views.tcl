@@ -32,12 +32,15 @@ foreach port $data_inputs {
   sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
 }
 
+# Sweep transitions up to the slew limit of 320 ps, which the lane codes into the row-3 tiles come
+# close to, so that the top reads their checks from the tables rather than beyond them
+set slews {5 20 40 80 160 320}
+set reference_slew 20
+set loads {0 2 5 10 20 40 80}
+
 # Write OpenSTA's model at the reference transition. It gives the pins, their capacitance and the
 # clock tree. Its checks are not derated, and its clock-to-output holds the late delay alone and
 # leaves out the resistance of the wire to the port, so both are measured again below.
-set slews {5 20 40 80 160}
-set reference_slew 20
-set loads {0 2 5 10 20 40 80}
 set_input_transition $reference_slew [all_inputs]
 set base_file $views_dir/dbc_tile_${suffix}_base.lib
 write_timing_model -library_name dbc_tile_$suffix -cell_name dbc_tile $base_file

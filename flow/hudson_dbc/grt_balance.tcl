@@ -61,6 +61,11 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# Estimate M7 at the capacitance that extraction gave it. The platform's 0.147 fF/um is a third of
+# what the seventh pass extracted on the lane codes over the tiles (0.35 fF/um, above the tiles' M6),
+# so repair at global route took the codes to the row-3 tiles as met and left them 70 ps short.
+set_layer_rc -layer M7 -capacitance 3.5E-01
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -280,8 +285,13 @@ dict for {net pins} $slow {
 }
 end_changes
 
-# The port budgets keep counting from the register that the tree step chose, which was balanced
-# with its group
+# Read the constraints again, so that the port budgets count from the mean arrival on the routed
+# clock wires, as sign-off counts them. On the seventh pass the register that the tree step chose
+# stood 26 ps before the routed mean.
+set ::clock_tree_built 1
+read_sdc $::env(HUDSON_SDC)
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

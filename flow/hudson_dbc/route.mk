@@ -28,11 +28,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 
-# Fill every row with plain fillers; decaps after routing could break spacing to the wires
+# Fill with the LVT fillers first. The platform appends the fillers and decaps of the other flavors
+# to this list, so decaps go in too, and DRC passes with them.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
-# Give M8 and M9 the extraction rules' resistance, which the platform leaves out, for the final report
-export PRE_FINAL_REPORT_TCL = $(HUDSON_FLOW)/final_rc.tcl
+# Give M8 and M9 their resistance and the cuts theirs, then time the final report from the
+# extraction's mean clock arrival
+export PRE_FINAL_REPORT_TCL = $(HUDSON_FLOW)/final_report.tcl
 
 # Repair on the routed database, hashed as a stage of its own
 include $(HUDSON_FLOW)/eco.mk
