@@ -141,8 +141,9 @@ set root_point [list [expr {[ord::dbu_to_microns [$port_box xMin]] - 3.0}] \
 set root [buffer_loads $tile_pins $root_cell $root_point clk_core_tile_root]
 puts "clock_balance.tcl: tile trunk root [get_full_name $root] at $root_point"
 
-# Quarter buffers at the centre of their four clock pins, side buffers between their quarters. A
-# quarter buffer drives four long branches, so it is the larger cell.
+# Row buffers between the clock pins of a quarter's two tiles in one row, quarter buffers between
+# their two row buffers, side buffers between their quarters. A quarter buffer that drove its four
+# pins directly took 61 ps to reach them, and left the routed tile pins 6.5 ps over their budget.
 set side_points [dict create]
 set quarter_buffers [dict create]
 dict for {key pins} $groups {
@@ -152,7 +153,17 @@ dict for {key pins} $groups {
   }
   set point [centroid $points]
   set name [string map {" " _} "clk_core_tiles $key"]
-  dict set quarter_buffers $key [list [buffer_loads $pins $quarter_cell $point $name] $point]
+  set rows [dict create]
+  foreach pin $pins {
+    dict lappend rows [format %.1f [lindex [pin_location $pin] 1]] $pin
+  }
+  set pair_inputs {}
+  dict for {row row_pins} $rows {
+    set pair_point [centroid [lmap pin $row_pins {pin_location $pin}]]
+    set pair [buffer_loads $row_pins $trunk_cell $pair_point ${name}_row_[llength $pair_inputs]]
+    lappend pair_inputs [buffer_input $pair]
+  }
+  dict set quarter_buffers $key [list [buffer_loads $pair_inputs $quarter_cell $point $name] $point]
   dict lappend side_points [lindex $key 0] $point
 }
 set side_buffers [dict create]

@@ -120,8 +120,8 @@ puts [format "grt_balance.tcl: target %.1f ps at the registers, %.1f ps at the t
   [expr {$target - $tile_insertion}]]
 
 # Each group: the pins that delay cells go in front of, the pins that are measured, and the target
-# The tiles are trimmed by quarter, ahead of the buffer that drives four of them: delay cells in front
-# of a single tile pin could only be placed away from it, and cost about 48 ps each.
+# The tiles are trimmed in pairs, ahead of the row buffer that drives two of them: delay cells in
+# front of a single tile pin could only be placed away from it, and cost about 48 ps each.
 set groups [dict create]
 set quarters [dict create]
 foreach pin $tile_pins {

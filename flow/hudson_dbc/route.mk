@@ -1,9 +1,9 @@
 # Top routing
 
 # Global route with repair at global-route parasitics and antenna repair, then detailed route.
-# Repair the worst fifth of the failing endpoints and skip the last gasp: on the full set, repair
-# after global route circled for 25 minutes around the lane codes of the row-3 tiles.
-export TNS_END_PERCENT = 20
+# Repair every failing endpoint but skip the last gasp. With the worst fifth alone, repair reached
+# 6 of the 31 lane codes that missed and left the rest at -25.6 ps.
+export TNS_END_PERCENT = 100
 
 # Assign long nets to the low-resistance layers. Without it the lane codes of the row-3 tiles and the
 # reset and clock wires across the hub stayed on M2 and M3, and setup read -233 ps before repair
