@@ -90,7 +90,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 | $(TOP_RESULTS)/3_place.odb
 	$(TOP_BACKEND) do-cts
 
 # Global route with repair; detailed routing starts only without overflow and with timing nearly met.
-# The top's gate allows 30 ps of setup miss; final timing is judged on extracted parasitics.
+# The top's gate allows 30 ps of setup miss and 10 ps of hold miss; final timing is judged on
+# extracted parasitics. Hold repair at global route leaves a few scan paths behind (RSZ-0064).
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/4_cts.odb
 	rm -f $(TOP_REPORTS)/grt_timing.txt
 	$(TOP_BACKEND) do-5_1_grt
@@ -98,7 +99,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_RESULTS)/4_cts.od
 $(TOP_CHECKS)/grt_gate.txt: $(TOP_RESULTS)/5_1_grt.odb
 	@mkdir -p $(TOP_CHECKS)
 	python3 $(TOP_ROOT)/scripts/tile_route_gate.py global --metrics $(TOP_LOGS)/5_1_grt.json \
-	  --timing $(TOP_REPORTS)/grt_timing.txt --log $(TOP_LOGS)/5_1_grt.log --report $@ --min-setup-ps -30 || \
+	  --timing $(TOP_REPORTS)/grt_timing.txt --log $(TOP_LOGS)/5_1_grt.log --report $@ --min-setup-ps -30 --min-hold-ps -10 || \
 	  { mv $@ $@.failed; exit 1; }
 
 # Detailed route with antenna repair

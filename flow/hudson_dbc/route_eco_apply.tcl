@@ -27,7 +27,7 @@ set_case_analysis 0 [get_ports scan_en]
 proc worst {path_delay} {
   set path_end [lindex [find_timing_paths -path_delay $path_delay -group_path_count 1 -sort_by_slack] 0]
   if {$path_end eq ""} {
-    return 1e-9
+    return 1e9
   }
   return [get_property $path_end slack]
 }
@@ -51,7 +51,7 @@ proc flavor_master {inst flavor} {
 # the pins, since a name with brackets is read as a pattern.
 proc swap_flavors {path_delay order margin {setup_room 0.0}} {
   set pins {}
-  foreach path_end [find_timing_paths -path_delay $path_delay -slack_max [expr {$margin * 1e-12}] \
+  foreach path_end [find_timing_paths -path_delay $path_delay -slack_max $margin \
     -group_path_count 500 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] eq "output"} {
@@ -65,7 +65,7 @@ proc swap_flavors {path_delay order margin {setup_room 0.0}} {
     if {![llength $net] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
       continue
     }
-    if {$path_delay eq "min" && [get_property $pin slack_max] < $setup_room * 1e-12} {
+    if {$path_delay eq "min" && [get_property $pin slack_max] < $setup_room} {
       continue
     }
     set cell [get_cells -of_objects $pin]
