@@ -206,8 +206,8 @@ Results
 =======
 
 ``make ci`` was run through ``.ci/run`` on a fresh clone (commit
-``b7e14c5``) with an empty ``HOME``, on three jobs, beside a sign-off run
-and a routing run. Every step passed, and the whole took 20 minutes. The mutant counts below come
+``727ab14``) with an empty ``HOME``, on three jobs, on a newly installed machine beside
+a routing run. Every step passed, and the whole took 15 minutes. The mutant counts below come
 from the sign-off mutant runs on the same benches and vectors, since the
 CI log keeps only the verdicts.
 

@@ -32,6 +32,11 @@ top-s96-p6       top    a87a4f0    final       -45.5      -134.1    -12.3      0
 top-s96-p7-buf   top    --         repair      -107.4     --        -6.5       0         344    --           top_route
 top-s96-p7       top    b7e14c5    repair      -71.3      --        -10.2      0         0      8,054.0      top_route
 top-s96-p7       top    b7e14c5    sign-off    -69.5      -413.5    -10.2      0         0      8,054.0      top_route
+tile-s96-p8      tile   a6a84b2    sign-off    +7.7       0         +5.7       0         0      3,839.7      top_route
+top-s96-p8a      top    a6a84b2    global rt   -25.6      --        -0.9       0         --     --           top_route
+top-s96-p8       top    727ab14    global rt   -28.5      -322.6    -8.2       0         --     --           top_route
+top-s96-p8       top    727ab14    final       -142.0     -870.0    -20.4      0         0      8,003.9      top_route
+top-s96-p10      top    --         global rt   -19.8      --        -20.1      --        --     --           top_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -63,6 +63,15 @@ share and the scan shift through all ten chains pass on the routed top, and the 
 pass on the placed top. The repair on the routed database now reads the same setup slack
 as sign-off within 2 ps.
 
+An eighth pass (run top-s96-p8) was built from a clean checkout, tile included, with the
+tiles' clock pins driven in pairs by row buffers, global routing's M7 estimate raised to
+the extracted capacitance, and every failing endpoint repaired at global routing. The
+tile came out identical and passed sign-off again. At the top, the hub stayed within
+1.3 ps of the tiles' flops and the west tiles' clock pins came to 232 to 239 ps, but the
+repair at global routing took the repeaters off the lane codes, and the routed top reads
+-142.0 ps of setup, so it was not taken to a sign-off run. The seventh pass stays the
+routed top that sign-off judged, and the targets table and the open items give its figures.
+
 The design as a whole is **not signed off**. These items are open:
 
 - setup on the lane codes into tiles B0 and B1 (-69.5 ps in sign-off, -61.9 ps flat).
