@@ -37,6 +37,8 @@ top-s96-p8a      top    a6a84b2    global rt   -25.6      --        -0.9       0
 top-s96-p8       top    727ab14    global rt   -28.5      -322.6    -8.2       0         --     --           top_route
 top-s96-p8       top    727ab14    final       -142.0     -870.0    -20.4      0         0      8,003.9      top_route
 top-s96-p10      top    --         global rt   -19.8      --        -20.1      --        --     --           top_route
+top-s96-p11      top    --         global rt   -8.4       -15.4     +7.2       0         --     --           top_route
+top-s96-p16      top    --         global rt   -19.9      -130.9    +7.0       0         --     --           top_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -61,11 +61,6 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-# Estimate M7 at the capacitance that extraction gave it. The platform's 0.147 fF/um is a third of
-# what the seventh pass extracted on the lane codes over the tiles (0.35 fF/um, above the tiles' M6),
-# so repair at global route took the codes to the row-3 tiles as met and left them 70 ps short.
-set_layer_rc -layer M7 -capacitance 3.5E-01
-
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -99,6 +94,7 @@ set tile_pins [lmap cell [get_cells -filter "ref_name == dbc_tile" *] {get_pins 
 if {[llength $tile_pins] != 16} {
   error "grt_balance.tcl: [llength $tile_pins] tile clock pins, 16 expected"
 }
+
 set reg_pins {}
 foreach pin [all_registers -clock clk_reg -edge_triggered -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] ne "dbc_tile"} {
@@ -285,6 +281,13 @@ dict for {net pins} $slow {
 }
 end_changes
 
+# Estimate M7 at the capacitance that extraction gave it, for repair. The platform's 0.147 fF/um is
+# a third of what the seventh pass extracted on the lane codes over the tiles (0.35 fF/um, above the
+# tiles' M6), so repair took the codes to the row-3 tiles as met and left them 70 ps short. The clock
+# is balanced before this, with the platform's value, which matched the extracted clock within 5 ps,
+# where 0.35 fF/um put every arrival 11 to 15 ps late.
+set_layer_rc -layer M7 -capacitance 3.5E-01
+
 # Read the constraints again, so that the port budgets count from the mean arrival on the routed
 # clock wires, as sign-off counts them. On the seventh pass the register that the tree step chose
 # stood 26 ps before the routed mean.
@@ -300,6 +303,34 @@ repair_design_helper
 route_changes
 repair_timing_helper
 route_changes
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Size up the small buffers on lane codes that still miss setup. Repair swaps their flavors but
+# hardly sizes them, and on the eighth pass a BUFx2 at the end of a lane code drove 77 um of M7 in
+# 128 ps; as a BUFx8 its endpoint gained 13 ps.
+set sized [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+  if {![string match */code_in* [get_full_name [get_property $path_end endpoint]]]} {
+    continue
+  }
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> size flavor]} {
+      dict set sized [get_full_name $cell] [list $cell BUFx8_ASAP7_75t_$flavor]
+    }
+  }
+}
+start_changes
+dict for {name entry} $sized {
+  lassign $entry cell master
+  replace_cell $cell [sta::find_liberty_cell $master]
+}
+end_changes
+puts "grt_balance.tcl: [dict size $sized] buffers on lane codes sized up"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -11,6 +11,10 @@ export TNS_END_PERCENT = 100
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -resistance_aware
 export SKIP_LAST_GASP = 1
 
+# Keep the repeaters on long nets. With every endpoint repaired, buffer removal took them off the
+# lane codes of the eighth pass, whose single wires then read 279 ps once extracted.
+export SKIP_BUFFER_REMOVAL = 1
+
 # Repair slew and capacitance to four fifths of their limits on global-route parasitics. Extraction
 # read 38 pins over the 320 ps slew limit on wires that global routing had put within it.
 export SLEW_MARGIN = 20

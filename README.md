@@ -72,7 +72,10 @@ views, now swept to 320 ps transitions, agree with flat timing within 7.8 ps on 
 pin. The repair at global routing, however, took the repeaters off the lane codes, and
 the routed top reads -142.0 ps of setup, so it was not taken to a sign-off run. The
 seventh pass stays the routed top that sign-off judged, and the targets table names the
-run behind each figure.
+run behind each figure. The flow now keeps the repeaters, balances the clock before it
+raises the M7 estimate, and buffers the hold misses that repair leaves. A global route of
+the eighth pass's tree with it met setup on every lane code and read -19.9 ps of setup (on
+clock-gate enables) and +7.0 ps of hold (probe p16); no routed pass has been run with it.
 
 The design as a whole is **not signed off**. These items are open:
 
