@@ -389,6 +389,21 @@ over 70 ps at the slow corner then get a buffer of their own at their
 centre. Slew, capacitance, setup and hold are repaired after that, on the
 same wires.
 
+Before the first global route, the hook replaces the buffers that
+placement left on the lane codes and dither outputs of rows 1 to 3 with
+one ``BUFx12f`` repeater in each channel that the wire crosses, straight
+under the tile's pin. Each repeater then drives one slot height of M7
+(about 87 um) and the last one only the hop into its tile, so the delay
+depends little on how heavily M7 over a tile extracts. The port buffers in
+the south ring stay.
+
+After repair, the hold patch buffers the tiles' sample outputs into the
+sample row up to 45 ps of hold slack rather than 5 ps, because the row's
+clock runs over tiles B1 and B0 and extracts later than global routing
+estimates it. Loads of the scan enable whose edge reads over 160 ps get a
+``BUFx4f`` for each group within 25 um, because extraction reads that tree
+about 1.5 times slower than global routing.
+
 The routed top is repaired again on its extracted wires. The repair stage
 extracts the routed database and then repairs a fresh copy of it, because
 extraction drops the router's patches from the wires it reads. The

@@ -11,3 +11,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "grt_rules.tcl: non-default rules taken off $cleared nets"
+
+# Place the lane-code and dither repeaters before the first route
+source $::env(HUDSON_FLOW)/lane_repeaters.tcl

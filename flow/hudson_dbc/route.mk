@@ -20,7 +20,8 @@ export SKIP_BUFFER_REMOVAL = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# Take the tree's non-default rules off before routing, so that incremental routes work
+# Take the tree's non-default rules off before routing, so that incremental routes work, and place
+# the lane-code and dither repeaters
 export PRE_GLOBAL_ROUTE_TCL = $(HUDSON_FLOW)/grt_rules.tcl
 
 # Balance the clock on the routed wires before any repair, then repair, in the hook after routing
