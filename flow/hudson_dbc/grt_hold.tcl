@@ -127,6 +127,9 @@ puts "grt_hold.tcl: [dict size $sized] buffers on lane codes sized up"
 
 write_guides $::env(RESULTS_DIR)/route.guide
 
+# Give detailed routing M7 as its top layer again
+set_routing_layers -signal M2-M7
+
 # Record the timing that detailed routing starts from, for the routing gate
 estimate_parasitics -global_routing
 set figures [open $::env(REPORTS_DIR)/grt_timing.txt w]

@@ -122,23 +122,23 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  # Keep the port buffer in the south ring and take out the rest. A dither output keeps its port
-  # buffer, since taking it out would delete the port's net with the port, and one that placement
-  # moved north of the ring goes back to it, beside its port.
+  # Keep the port buffer and take out the rest. Taking out a dither output's port buffer would also
+  # delete the port's net with the port. A port buffer that placement moved north of the ring goes
+  # back to it, beside its port: on the tenth pass a code whose buffer had been taken out for that
+  # reason was driven from its port across row 0 with a 208 ps edge.
   if {[string match lane_code* $name]} {
+    set port_buffer [lindex $buffers 0]
     set others [lrange $buffers 1 end]
-    if {[llength $buffers] && [inst_y [lindex $buffers 0]] > $ring_top} {
-      set others $buffers
-    }
   } else {
-    set others [lrange $buffers 0 end-1]
     set port_buffer [lindex $buffers end]
-    if {[llength $buffers] && [inst_y $port_buffer] > $ring_top} {
-      set port_box [$bterm getBBox]
-      puts "lane_repeaters.tcl: $name port buffer moved from y = [inst_y $port_buffer] um to the ring"
-      $port_buffer setLocation [$port_box xMin] [ord::microns_to_dbu [expr {$ring_top / 2.0}]]
-      incr moved
-    }
+    set others [lrange $buffers 0 end-1]
+  }
+  set port_box [$bterm getBBox]
+  set port_x [ord::dbu_to_microns [$port_box xMin]]
+  if {$port_buffer ne "" && [inst_y $port_buffer] > $ring_top} {
+    puts "lane_repeaters.tcl: $name port buffer moved from y = [inst_y $port_buffer] um to the ring"
+    $port_buffer setLocation [$port_box xMin] [ord::microns_to_dbu [expr {$ring_top / 2.0}]]
+    incr moved
   }
   foreach inst $others {
     bypass $inst
@@ -153,6 +153,9 @@ foreach bterm [$block getBTerms] {
       set repeater [place_repeater -load_pins $loads [list $pin_x [lindex $channel_centres $channel]]]
       set loads [get_pins -of_objects $repeater -filter "direction == input"]
     }
+    if {$port_buffer eq ""} {
+      place_repeater -load_pins $loads [list $port_x [expr {$ring_top / 2.0}]]
+    }
     incr codes
   } else {
     set driver $pin
@@ -160,6 +163,9 @@ foreach bterm [$block getBTerms] {
       set net [get_nets -of_objects $driver]
       set repeater [place_repeater -net [get_full_name $net] [list $pin_x [lindex $channel_centres $channel]]]
       set driver [get_pins -of_objects $repeater -filter "direction == output"]
+    }
+    if {$port_buffer eq ""} {
+      place_repeater -net [get_full_name [get_nets -of_objects $driver]] [list $port_x [expr {$ring_top / 2.0}]]
     }
     incr dithers
   }
