@@ -394,15 +394,21 @@ placement left on the lane codes and dither outputs of rows 1 to 3 with
 one ``BUFx12f`` repeater in each channel that the wire crosses, straight
 under the tile's pin. Each repeater then drives one slot height of M7
 (about 87 um) and the last one only the hop into its tile, so the delay
-depends little on how heavily M7 over a tile extracts. The port buffers in
-the south ring stay.
+depends little on how heavily M7 over a tile extracts. The port buffers
+stay, and one that placement left north of the south ring goes back beside
+its port.
+
+The global router blocks its top layer over any block whose obstruction
+reaches the layer below. With M7 as its top layer it therefore routed no
+wire over a tile, and the lane codes went round the tiles on M3 in the
+channels and the west ring. The route stage gives the global router M8 as
+its top signal layer at no capacity, so that M7 stays open over the tiles,
+and gives detailed routing M7 back as its top layer before it starts.
 
 After repair, the hold patch buffers the tiles' sample outputs into the
 sample row up to 45 ps of hold slack rather than 5 ps, because the row's
 clock runs over tiles B1 and B0 and extracts later than global routing
-estimates it. Loads of the scan enable whose edge reads over 160 ps get a
-``BUFx4f`` for each group within 25 um, because extraction reads that tree
-about 1.5 times slower than global routing.
+estimates it.
 
 The routed top is repaired again on its extracted wires. The repair stage
 extracts the routed database and then repairs a fresh copy of it, because

@@ -44,59 +44,6 @@ for {set round 1} {$round <= 6} {incr round} {
   puts "grt_hold.tcl: round $round, [llength $pins] hold buffers"
 }
 
-# Split the scan enable's nets where their loads see a slow edge. Extraction read up to 382.5 ps at
-# the estimator's clock gates on the ninth pass, where repair here had kept them under 256 ps.
-set enable_limit_ps 160.0
-set enable_cell BUFx4f_ASAP7_75t_L
-set enable_radius_um 25.0
-set enable_nets [list [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]]
-set enable_groups {}
-for {set index 0} {$index < [llength $enable_nets]} {incr index} {
-  set net [lindex $enable_nets $index]
-  set slow {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match BUF* [get_property $cell ref_name]]} {
-      lappend enable_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    }
-    if {[get_property $pin slew_max] > $enable_limit_ps} {
-      lappend slow $pin
-    }
-  }
-
-  # Gather the slow loads into groups no wider than the radius
-  set groups {}
-  foreach pin $slow {
-    set point [pin_location $pin]
-    set placed 0
-    for {set group 0} {$group < [llength $groups]} {incr group} {
-      lassign [lindex $groups $group] centre members
-      if {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1]) < $enable_radius_um} {
-        lappend members $pin
-        lset groups $group [list [centroid [lmap member $members {pin_location $member}]] $members]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      lappend groups [list $point [list $pin]]
-    }
-  }
-  foreach group $groups {
-    lappend enable_groups [list $net {*}$group]
-  }
-}
-set split 0
-start_changes
-foreach entry $enable_groups {
-  lassign $entry net centre pins
-  incr split
-  insert_buffer -net [get_full_name $net] -load_pins $pins -buffer_cell $enable_cell -location $centre \
-    -buffer_name scan_enable_split_$split -net_name scan_enable_split_net_$split
-}
-end_changes
-puts "grt_hold.tcl: $split buffers on the scan enable's nets, [llength $enable_nets] nets looked at"
-
 # Size up the small buffers on lane codes that still miss setup. Repair swaps their flavors but
 # hardly sizes them, and on the eighth pass a BUFx2 at the end of a lane code drove 77 um of M7 in
 # 128 ps; as a BUFx8 its endpoint gained 13 ps.
