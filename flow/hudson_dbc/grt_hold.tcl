@@ -62,6 +62,31 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
     }
   }
 }
+
+# Size up the small buffers that drive clock-gate enables. On the ninth and tenth passes a BUFx2
+# drove the scan enable to 13 of the estimator's clock gates, spread over 150 um, and extraction
+# read 408 ps at the farthest where global routing had read it within the limit.
+set enable_sized 0
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![string match */SE [get_full_name $pin]]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} {
+      continue
+    }
+    set buffer [get_cells -of_objects $driver]
+    if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(L|R|SL)$} [get_property $buffer ref_name] -> size flavor]} {
+      if {![dict exists $sized [get_full_name $buffer]]} {
+        incr enable_sized
+      }
+      dict set sized [get_full_name $buffer] [list $buffer BUFx6f_ASAP7_75t_$flavor]
+    }
+  }
+}
+puts "grt_hold.tcl: $enable_sized buffers on clock-gate enables sized up"
+
 # Size them last: a resized cell leaves its nets marked for the estimator, and the next
 # insert_buffer then stops with EST-0104 (inconsistent parasitics state), as in the ninth pass.
 start_changes
@@ -70,7 +95,7 @@ dict for {name entry} $sized {
   [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $master]
 }
 end_changes
-puts "grt_hold.tcl: [dict size $sized] buffers on lane codes sized up"
+puts "grt_hold.tcl: [dict size $sized] buffers sized up"
 
 write_guides $::env(RESULTS_DIR)/route.guide
 
