@@ -33,13 +33,13 @@ Review of the plan
      - High
      - Every register on both clocks is balanced to the mean arrival at
        the tile flip-flops. The budget table includes clock-to-output.
-     - Routed top, ninth pass (run top-s96-p9), flat with extracted
+     - Routed top, eleventh pass (run top-s96-r11), flat with extracted
        parasitics at SS: the hub's ``clk_core`` and ``clk_reg`` flops
-       3.3 ps after and 9.0 ps before the tile flops' mean of 407.1 ps,
+       9.8 ps after and 13.9 ps before the tile flops' mean of 400.2 ps,
        after the clock was balanced again on the global-route wires.
-       Port and link timing still miss in sign-off (lane codes into
-       tiles B1 and B0, -46.9 ps, and tile B0's sample outputs into the
-       aligner's row, -23.0 ps of hold at FF), which is open
+       Port and link setup is met in sign-off. Hold misses at FF and TT
+       on scan hops from the aligner's row into the estimator (-27.7 ps
+       at FF), which is open
    * - R2
      - Twice 941.176 ps is 1882.352 ps, not 1882.35 ps. The difference is
        above the timer's tolerance, so every crossing from ``clk_reg`` to
