@@ -124,7 +124,9 @@ Review of the plan
        clocked from a tree of their own, which the balance at global
        routing moves to the clock's mean. On the routed top (runs
        top-s96-p6, top-s96-p7 and top-s96-p9) sign-off's port skew passes
-       at SS, TT and FF
+       at SS, TT and FF. On run top-s96-r11 it fails at SS for
+       ``clk_core`` (50.4 ps against 47.1 ps), where the row arrives
+       50 ps before the mean on the extracted wires, which is open
    * - Not changed
      - Setting ``SEGMENTS`` to come nearest 24,000 cells per tile was
        read as adding logic to reach a size.

@@ -46,7 +46,7 @@ top-s96-p9       top    5da4067    sign-off    -46.9      -97.2     -23.0      0
 top-s96-r10      top    0c9d9c9    global rt   -31.7      -442.9    +5.3       0         --     --           top_route
 top-s96-r10      top    0c9d9c9    final       -78.1      -334.7    -14.4      0         --     --           top_route
 top-s96-r11      top    9ff9eb6    global rt   -38.1      -38.1     +6.6       0         --     --           top_route
-top-s96-r11      top    9ff9eb6    sign-off    +34.3      0         -27.7      0         --     8,081.6      top_route
+top-s96-r11      top    9ff9eb6    sign-off    +34.3      0         -27.7      0         0      8,081.6      top_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -35,7 +35,7 @@ README was last changed in. Top figures that include an SRAM rest on the fakeram
 | Root to tile flop | at most 595 ps, skew 100 ps | 377.8 to 421.3 ps, skew 43.5 ps, flat on the routed top at SS | top-s96-r11 |
 | Hub registers against tile flops (R1) | balanced | clk_core 9.8 ps after and clk_reg 13.9 ps before the tile flops' mean of 400.2 ps, flat on the routed top at SS | top-s96-r11 |
 | SLVT share | at most 32% per level | tile 13.6%, top 9.0%, both routed | tile-s96-route, top-s96-r11 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top 1.14% on VDD and 1.53% on VSS, an estimate with the SRAMs at 2.5 mW each | tile-s96-signoff, top-s96-p9 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top 1.16% on VDD and 1.54% on VSS, an estimate with the SRAMs at 2.5 mW each | tile-s96-signoff, top-s96-r11 |
 | East and west pin twins | equal offsets | 756 links, 0 apart | top-s96 |
 | Model agreement | within 10 ps | on the routed top, with views swept to 320 ps transitions: setup within 6.3 ps and hold within 6.4 ps at SS, hold within 7.7 ps at FF, on 2,234 tile pins | top-s96-r11 |
 | Flat timing | met | routed top: setup met at SS in both modes; hold -27.7 ps at FF in func and -10.8 ps in shift (open) | top-s96-r11 |
@@ -60,7 +60,8 @@ outputs get one repeater in every channel they cross, and the global router is g
 at no capacity as its top layer, since with M7 on top it blocks M7 over every tile and
 had sent the lane codes round the tiles on M3. With the codes straight on M7 over the
 tiles, setup is met on the extracted top (+34.3 ps in sign-off's slack check) and no pin
-misses the slew limit. The top clock check, the view agreement, the SLVT share and the
+misses the slew limit. One whole `signoff run` of it passed 26 checks, among them DRC,
+LVS and the static IR drop, and left slack and the port skew of `clk_core` open. The top clock check, the view agreement, the SLVT share and the
 scan shift through all ten chains pass on it, and flat timing meets setup in both modes.
 
 The design as a whole is **not signed off**. These items are open:
@@ -68,6 +69,9 @@ The design as a whole is **not signed off**. These items are open:
 - hold on 23 endpoints at FF (-27.7 ps) and 5 at TT (-12.9 ps), in both modes. The worst
   are scan hops from the aligner's row registers to the estimator's difference registers,
   whose clock arrives 76 ps later at FF, and they need hold cells before detailed routing;
+- port skew of `clk_core` at SS (50.4 ps against 47.1 ps): the aligner's row registers
+  arrive 50 ps before the mean on the extracted wires, which is also why the scan hops out
+  of the row miss hold;
 - flat timing, which misses hold at FF by 27.7 ps in func on the same scan hops and by
   10.8 ps in shift, where tile B0's upstream chain output reaches the loader;
 - the top's own logic, at 39,717 cells against a ceiling of 30,000;
