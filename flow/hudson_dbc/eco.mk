@@ -7,3 +7,6 @@ export HUDSON_ECO_MARGIN_PS = 0
 
 # A cell is slowed for hold only where its setup slack is at least this much
 export HUDSON_ECO_HOLD_ROOM_PS = 40
+
+# The sample row's clock is moved until its mean arrival at SS is within this much of the mean
+export HUDSON_ECO_ROW_TOLERANCE_PS = 5

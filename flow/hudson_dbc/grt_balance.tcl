@@ -56,6 +56,19 @@ proc bypass_buffer {cell} {
   odb::dbNet_destroy $output_net
 }
 
+# Mean arrival of the registers midway between early and late, in ps, as the port skew check counts
+# it. The eleventh pass balanced the sample row on its late arrival against the midway mean, which
+# put the row 23 ps early before extraction.
+proc midway_arrival {pins corner} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set sum [expr {$sum + [dict get $times clk_core $corner]}]
+  }
+  return [sta::time_sta_ui [expr {$sum / [llength $pins]}]]
+}
+
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -188,7 +201,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 
   # Move the sample row towards the mean, either way
-  set row_before [mean_arrival $row_pins]
+  set row_before [midway_arrival $row_pins $slow_corner]
   set row_goal [mean_clock_arrival clk_core $slow_corner]
   set row_count [expr {int(round(($row_goal - $row_before) / $row_step))}]
   if {abs($row_goal - $row_before) < $tolerance_ps} {
@@ -213,7 +226,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "grt_balance.tcl: round $round, $changes groups trimmed"
   end_changes
   if {$row_count != 0} {
-    set row_now [mean_arrival $row_pins]
+    set row_now [midway_arrival $row_pins $slow_corner]
     if {abs($row_now - $row_before) > 1.0} {
       set row_step [expr {abs($row_now - $row_before) / abs($row_count)}]
     }
@@ -249,7 +262,7 @@ puts [format "grt_balance.tcl: tile pins %.1f to %.1f ps, clk_core mean %.1f ps,
   [mean_clock_arrival clk_core $slow_corner] [mean_clock_arrival clk_reg $slow_corner] $slow_corner]
 puts "grt_balance.tcl: [llength $late] groups still apart: [join $late {, }]"
 
-puts [format "grt_balance.tcl: sample row %.1f ps against the mean at %.1f ps" [mean_arrival $row_pins] \
+puts [format "grt_balance.tcl: sample row %.1f ps against the mean at %.1f ps" [midway_arrival $row_pins $slow_corner] \
   [mean_clock_arrival clk_core $slow_corner]]
 
 # Take far registers off long clock wires with a buffer at their centre. The register clock's reset

@@ -4,20 +4,32 @@
 # Each round is routed and estimated on the global-route wires before the next is measured: on
 # placement estimates, the rounds after the first found over 1,800 inputs that global routing passes.
 #
-# The tile sample outputs into the sample row get a margin of 45 ps. On the ninth pass their hold
-# at FF read +21.4 ps here and -23.0 ps extracted: the tile clock pins came 18 ps earlier and the
-# row's clock, which runs over tiles B1 and B0, 24 ps later.
+# Paths between the tiles, the sample row and the rest of the hub get a margin of 45 ps, since their
+# two clocks run on separate branches that extraction moves apart. On the ninth pass the tile sample
+# outputs into the row read +21.4 ps of hold at FF here and -23.0 ps extracted. On the eleventh pass
+# the scan hops from the row into the estimator read -27.7 ps extracted, with the row 38 ps before
+# the estimator's clock, and tile B0's snapshot outputs into its loader -10.8 ps on flat timing.
+# The row's own scan hops share its clock and keep the plain patch.
 set sample_margin_ps 45.0
-set sample_pins [get_pins u_tile_*/sample_out*]
+set margin_paths [list \
+  [list -through [get_pins u_tile_*/sample_out*]] {} \
+  [list -through [get_pins u_tile_*/up_out*]] {} \
+  [list -from [get_cells u_aligner.smp_data*]] u_aligner.smp_data*]
 set patched 0
 for {set round 1} {$round <= 6} {incr round} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 5.0 -group_path_count 1000 -endpoint_path_count 1] {
     lappend ends [get_property $path_end endpoint]
   }
-  foreach path_end [find_timing_paths -path_delay min -through $sample_pins -slack_max $sample_margin_ps \
-    -group_path_count 1000 -endpoint_path_count 1] {
-    lappend ends [get_property $path_end endpoint]
+  foreach {selection same_clock} $margin_paths {
+    foreach path_end [find_timing_paths -path_delay min {*}$selection -slack_max $sample_margin_ps \
+      -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      set name [get_full_name $pin]
+      if {![string match u_tile_* $name] && ($same_clock eq "" || ![string match $same_clock $name])} {
+        lappend ends $pin
+      }
+    }
   }
   set ends [lsort -unique $ends]
 

@@ -94,6 +94,106 @@ report_slack "routed"
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 
+# Return the sample row's mean clock arrival and the mean of every top register, in ps, at the slow
+# corner. Both are midway between early and late, as the port skew check counts them.
+proc row_offset {} {
+  set corner [lindex $::env(CORNERS) 0]
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set row {}
+  dict for {pin corners} $pins {
+    if {[string match {u_aligner.smp_data*} [sta::get_full_name $pin]]} {
+      lappend row [dict get $corners $corner]
+    }
+  }
+  if {![llength $row]} {
+    error "route_eco_apply.tcl: no sample row register among the clk_core registers"
+  }
+  set row_mean [expr {[tcl::mathop::+ {*}$row] / [llength $row] * 1e12}]
+  set mean [expr {[dict get $means $corner] * 1e12}]
+  return [list $row_mean $mean [expr {$row_mean - $mean}]]
+}
+
+# Collect the sample row's clock buffers by depth from the clock port
+proc row_levels {} {
+  set levels {}
+  set net [[[ord::get_db_block] findBTerm clk_core] getNet]
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set level {}
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match clk_core_row* [$inst getName]]} {
+          continue
+        }
+        lappend level $inst
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set frontier $next
+  }
+  return $levels
+}
+
+proc swap_level {level flavor} {
+  set swapped 0
+  foreach inst $level {
+    set master [flavor_master $inst $flavor]
+    if {$master ne "NULL"} {
+      replace_cell [get_cells [$inst getName]] [sta::find_liberty_cell [$master getName]]
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+# Slow the sample row's clock tree with slower flavors of its buffers, a whole level at a time, until
+# its mean arrival stands at the mean of the top's registers. Global routing balances the row on
+# estimated wires, and the eleventh pass left it 45.5 ps ahead of the mean extracted at SS, with port
+# skew of clk_core at 50.4 ps against 47.1 ps. A level that leaves the row further from the mean is
+# swapped back. Flavors share their layout, so no wire
+# changes. A level is also swapped back where it takes the worst hold slack below zero or lower than
+# it was, since a later row loses hold on the paths into it.
+set row_tolerance_ps $::env(HUDSON_ECO_ROW_TOLERANCE_PS)
+lassign [row_offset] row_mean mean offset
+set hold [worst min]
+puts [format "route_eco_apply.tcl: sample row at %.1f ps, mean %.1f ps, offset %+.1f ps" $row_mean $mean $offset]
+set levels [row_levels]
+puts "route_eco_apply.tcl: [llength $levels] levels on the sample row's clock tree"
+foreach flavor {L R} {
+  foreach level $levels {
+    if {$offset > -$row_tolerance_ps} {
+      break
+    }
+    set before {}
+    foreach inst $level {
+      lappend before $inst [[$inst getMaster] getName]
+    }
+    if {![swap_level $level $flavor]} {
+      continue
+    }
+    lassign [row_offset] row_mean mean now
+    set hold_now [worst min]
+    if {abs($now) >= abs($offset) || $hold_now < min($hold, 0.0)} {
+      foreach {inst master} $before {
+        replace_cell [get_cells [$inst getName]] [sta::find_liberty_cell $master]
+      }
+      puts [format "route_eco_apply.tcl: level of %s swapped back, row offset %+.1f ps, hold %.1f ps" \
+        [[lindex $level 0] getName] $now $hold_now]
+      continue
+    }
+    set offset $now
+    set hold $hold_now
+    puts [format "route_eco_apply.tcl: level of %s (%d cells) to %s, row offset %+.1f ps" \
+      [[lindex $level 0] getName] [llength $level] $flavor $offset]
+  }
+}
+report_slack "row clock"
+
 # Swap threshold flavors: RVT, LVT, SLVT for setup, and back for hold where setup has room
 set margin $::env(HUDSON_ECO_MARGIN_PS)
 set hold_room $::env(HUDSON_ECO_HOLD_ROOM_PS)
