@@ -9,12 +9,20 @@
 # outputs into the row read +21.4 ps of hold at FF here and -23.0 ps extracted. On the eleventh pass
 # the scan hops from the row into the estimator read -27.7 ps extracted, with the row 38 ps before
 # the estimator's clock, and tile B0's snapshot outputs into its loader -10.8 ps on flat timing.
-# The row's own scan hops share its clock and keep the plain patch.
+# The row's own scan hops, and the rings' own, share a clock and keep the plain patch. On the
+# twelfth pass the clock of the estimator's gain rings (ring_ginv) arrived 71 ps after that of the
+# registers feeding their scan inputs at FF, and after flavor swaps in the routed repair those hops
+# still read -6.9 ps.
 set sample_margin_ps 45.0
+set ring_pins [get_pins -quiet u_estimator.g_channel*u_channel.ring_ginv*/SI]
+if {![llength $ring_pins]} {
+  error "grt_hold.tcl: no scan input on the estimator's gain rings"
+}
 set margin_paths [list \
   [list -through [get_pins u_tile_*/sample_out*]] {} \
   [list -through [get_pins u_tile_*/up_out*]] {} \
-  [list -from [get_cells u_aligner.smp_data*]] u_aligner.smp_data*]
+  [list -from [get_cells u_aligner.smp_data*]] u_aligner.smp_data* \
+  [list -to $ring_pins] u_estimator.g_channel*u_channel.ring_ginv*]
 set patched 0
 for {set round 1} {$round <= 6} {incr round} {
   set ends {}
@@ -26,9 +34,14 @@ for {set round 1} {$round <= 6} {incr round} {
       -group_path_count 1000 -endpoint_path_count 1] {
       set pin [get_property $path_end endpoint]
       set name [get_full_name $pin]
-      if {![string match u_tile_* $name] && ($same_clock eq "" || ![string match $same_clock $name])} {
-        lappend ends $pin
+      set start [get_full_name [get_property $path_end startpoint]]
+      if {[string match u_tile_* $name]} {
+        continue
       }
+      if {$same_clock ne "" && [string match $same_clock $name] && [string match $same_clock $start]} {
+        continue
+      }
+      lappend ends $pin
     }
   }
   set ends [lsort -unique $ends]

@@ -113,18 +113,25 @@ proc row_offset {} {
   return [list $row_mean $mean [expr {$row_mean - $mean}]]
 }
 
-# Collect the sample row's clock buffers by depth from the clock port
+# Collect the sample row's clock buffers by depth from the clock port. Below the port, the delay
+# cells that global routing puts ahead of the row's root (grt_clock_trim_*) belong to the row too.
+# On the twelfth pass the walk stopped at them and saw only the seven delay cells of the tree step.
 proc row_levels {} {
   set levels {}
   set net [[[ord::get_db_block] findBTerm clk_core] getNet]
   set frontier [list $net]
+  set below_port 0
   while {[llength $frontier]} {
     set level {}
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match clk_core_row* [$inst getName]]} {
+        set name [$inst getName]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {![string match clk_core_row* $name] && !($below_port && [string match grt_clock_trim_* $name])} {
           continue
         }
         lappend level $inst
@@ -135,6 +142,7 @@ proc row_levels {} {
       lappend levels $level
     }
     set frontier $next
+    set below_port 1
   }
   return $levels
 }
