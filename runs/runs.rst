@@ -47,6 +47,10 @@ top-s96-r10      top    0c9d9c9    global rt   -31.7      -442.9    +5.3       0
 top-s96-r10      top    0c9d9c9    final       -78.1      -334.7    -14.4      0         --     --           top_route
 top-s96-r11      top    9ff9eb6    global rt   -38.1      -38.1     +6.6       0         --     --           top_route
 top-s96-r11      top    9ff9eb6    sign-off    +34.3      0         -27.7      0         0      8,081.6      top_route
+top-s96-r11e     top    --         repair      +32.2      --        -13.2      0         --     --           top_route
+top-s96-r12      top    b1bd6cb    global rt   -32.8      -32.8     +6.6       0         --     --           top_route
+top-s96-r12      top    b1bd6cb    final       +32.3      0         -6.9       0         0      8,090.0      top_route
+tile-s96-r13     tile   38a27b3    sign-off    +7.7       0         +5.7       0         0      3,839.7      tile_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

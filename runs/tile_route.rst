@@ -156,3 +156,15 @@ pin then differs from flat timing by 5.0 ps at SS and 3.4 ps at FF, and by 6.7 p
 heavier drivers and wires at the pins. A session takes about 2.5 minutes, and the
 insertion that the view gives rises by about 5 ps (clock tree paths of 156.5 and
 194.2 ps at SS). The agreement has not yet been measured on a routed top.
+
+Rebuild on a new machine
+------------------------
+
+The tile was rebuilt from a clean build folder on commit ``38a27b3`` (run
+``tile-s96-r13``), on a new machine with the same six threads. Synthesis to views took
+55 minutes, and every figure came out as before: 24,442 cells, setup +8.5 ps and hold
++16.7 ps at SS, hold +8.0 ps at FF in the flow's final check, and no router violation.
+The whole ``signoff run`` gave::
+
+  figures: ... cell_area_um2=3839.7 wire_length_um=83373 power_mw=10.41 period_ns=0.94117 setup_slack_ns=0.007741 hold_slack_ns=0.005667 ...
+  SIGNOFF PASS dbc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
