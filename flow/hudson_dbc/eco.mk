@@ -8,5 +8,10 @@ export HUDSON_ECO_MARGIN_PS = 0
 # A cell is slowed for hold only where its setup slack is at least this much
 export HUDSON_ECO_HOLD_ROOM_PS = 40
 
+# Slow the cells on hold paths under this slack. The repair times swapped cells on the wires
+# extracted before the swaps, and on the thirteenth pass the final report read two hold paths
+# 0.8 ps worse than the repair had left them (+0.3 ps to -0.5 ps).
+export HUDSON_ECO_HOLD_MARGIN_PS = 5
+
 # The sample row's clock is moved until its mean arrival at SS is within this much of the mean
 export HUDSON_ECO_ROW_TOLERANCE_PS = 5

@@ -204,10 +204,11 @@ report_slack "row clock"
 
 # Swap threshold flavors: RVT, LVT, SLVT for setup, and back for hold where setup has room
 set margin $::env(HUDSON_ECO_MARGIN_PS)
+set hold_margin $::env(HUDSON_ECO_HOLD_MARGIN_PS)
 set hold_room $::env(HUDSON_ECO_HOLD_ROOM_PS)
 for {set round 1} {$round <= 4} {incr round} {
   set count [swap_flavors max {R L SL} $margin]
-  incr count [swap_flavors min {SL L R} $margin $hold_room]
+  incr count [swap_flavors min {SL L R} $hold_margin $hold_room]
   report_slack "flavor round $round, $count cells swapped,"
   if {!$count} {
     break
