@@ -33,13 +33,12 @@ Review of the plan
      - High
      - Every register on both clocks is balanced to the mean arrival at
        the tile flip-flops. The budget table includes clock-to-output.
-     - Routed top, eleventh pass (run top-s96-r11), flat with extracted
-       parasitics at SS: the hub's ``clk_core`` and ``clk_reg`` flops
-       9.8 ps after and 13.9 ps before the tile flops' mean of 400.2 ps,
-       after the clock was balanced again on the global-route wires.
-       Port and link setup is met in sign-off. Hold misses at FF and TT
-       on scan hops from the aligner's row into the estimator (-27.7 ps
-       at FF), which is open
+     - Routed top, run top-s96-p24, flat with extracted parasitics at
+       SS: the hub's ``clk_core`` and ``clk_reg`` flops 11.0 ps after
+       and 5.3 ps before the tile flops' mean of 401.1 ps, after the
+       clock was balanced again on the global-route wires. Port and link
+       timing passes in sign-off at SS, TT and FF, and flat timing
+       passes in both modes
    * - R2
      - Twice 941.176 ps is 1882.352 ps, not 1882.35 ps. The difference is
        above the timer's tolerance, so every crossing from ``clk_reg`` to
@@ -122,11 +121,10 @@ Review of the plan
        edge, and the top's share is 280 ps with clock-to-output.
      - Output registers placed next to their pins on run top-s96, and
        clocked from a tree of their own, which the balance at global
-       routing moves to the clock's mean. On the routed top (runs
-       top-s96-p6, top-s96-p7 and top-s96-p9) sign-off's port skew passes
-       at SS, TT and FF. On run top-s96-r11 it fails at SS for
-       ``clk_core`` (50.4 ps against 47.1 ps), where the row arrives
-       50 ps before the mean on the extracted wires, which is open
+       routing moves to the clock's midway mean and the routed repair
+       moves again by flavor swaps. On run top-s96-p24 sign-off's port
+       skew of ``clk_core`` is 11.7 ps at SS (47.1 ps allowed), and the
+       sample outputs pass their budget at every corner
    * - Not changed
      - Setting ``SEGMENTS`` to come nearest 24,000 cells per tile was
        read as adding logic to reach a size.

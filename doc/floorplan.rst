@@ -405,10 +405,11 @@ channels and the west ring. The route stage gives the global router M8 as
 its top signal layer at no capacity, so that M7 stays open over the tiles,
 and gives detailed routing M7 back as its top layer before it starts.
 
-After repair, the hold patch buffers the tiles' sample outputs into the
-sample row up to 45 ps of hold slack rather than 5 ps, because the row's
-clock runs over tiles B1 and B0 and extracts later than global routing
-estimates it.
+After repair, the hold patch buffers register inputs up to 5 ps of hold
+slack, and up to 45 ps on paths whose two clocks run on separate branches
+that extraction moves apart: the tiles' sample and snapshot outputs, the
+paths out of the sample row, and the scan inputs of the estimator's gain
+rings.
 
 The routed top is repaired again on its extracted wires. The repair stage
 extracts the routed database and then repairs a fresh copy of it, because
@@ -418,8 +419,11 @@ technology LEF leaves at zero, and the constraints are read again so that
 the port budgets count from the mean arrival on the routed wires, as
 sign-off counts them. ``scan_en`` and ``test_mode`` are held at 0, since
 neither signed-off mode times a path from those ports. The repair swaps
-the threshold flavor of the cells on the failing paths, faster for setup
-and slower for hold where setup keeps 40 ps, and so keeps every wire. A
+the threshold flavor of the sample row's clock buffers, a level at a time,
+until the row's midway arrival is within 5 ps of the clock's mean at SS.
+It then swaps the cells on the failing paths, faster for setup and slower
+for hold under 5 ps of slack where setup keeps 40 ps, and so keeps every
+wire. A
 repair with new or resized cells needs a new detailed route, and its first
 attempt is described in the top's routing record.
 

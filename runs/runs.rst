@@ -51,6 +51,9 @@ top-s96-r11e     top    --         repair      +32.2      --        -13.2      0
 top-s96-r12      top    b1bd6cb    global rt   -32.8      -32.8     +6.6       0         --     --           top_route
 top-s96-r12      top    b1bd6cb    final       +32.3      0         -6.9       0         0      8,090.0      top_route
 tile-s96-r13     tile   38a27b3    sign-off    +7.7       0         +5.7       0         0      3,839.7      tile_route
+top-s96-r13      top    38a27b3    global rt   -32.8      -32.8     +6.6       0         --     --           top_route
+top-s96-r13      top    38a27b3    sign-off    +33.8      0         +0.3       0         0      8,109.1      top_route
+top-s96-p24      top    3b0e04b    final       +34.3      0         +0.6       0         0      8,109.1      top_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.
