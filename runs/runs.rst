@@ -54,6 +54,7 @@ tile-s96-r13     tile   38a27b3    sign-off    +7.7       0         +5.7       0
 top-s96-r13      top    38a27b3    global rt   -32.8      -32.8     +6.6       0         --     --           top_route
 top-s96-r13      top    38a27b3    sign-off    +33.8      0         +0.3       0         0      8,109.1      top_route
 top-s96-p24      top    3b0e04b    final       +34.3      0         +0.6       0         0      8,109.1      top_route
+top-s96-p24      top    3b0e04b    sign-off    +33.8      0         +2.6       0         0      8,109.1      top_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -11,7 +11,7 @@ L-shaped top `hudson_dbc`.
 
 <img src="runs/top_route_small.png" width="480" alt="Routed top at 96 segments">
 
-*The routed top (run top-s96-r11), drawn from its GDS with the tiles as outlines and the M8 and M9
+*The routed top (run top-s96-p24), drawn from its GDS with the tiles as outlines and the M8 and M9
 supply mesh left out: 16 tiles under the top's M7, the hub with its two SRAMs,
 and the notch left free in the north-east for the sample-clock buffer.*
 
@@ -24,21 +24,21 @@ README was last changed in. Top figures that include an SRAM rest on the fakeram
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 941.175 ps | met in every mode | tile: sign-off passes (+7.7 ps); top: +34.3 ps in sign-off's slack check on the routed top | tile-s96-signoff, top-s96-r11 |
-| Hold at SS and FF | met | tile: sign-off passes (+5.7 ps); top: -27.7 ps at FF (23 endpoints) and -12.9 ps at TT (5) in sign-off's slack check on the routed top, the worst on scan hops from the aligner's row registers into the estimator (open) | tile-s96-signoff, top-s96-r11 |
+| Setup at SS, 941.175 ps | met in every mode | tile: sign-off passes (+7.7 ps); top: sign-off passes (+33.8 ps) | tile-s96-r13, top-s96-p24 |
+| Hold at SS and FF | met | tile: sign-off passes (+5.7 ps); top: sign-off passes (+2.6 ps at FF, in func and shift) | tile-s96-r13, top-s96-p24 |
 | Tile latency | at most 16 cycles, equal in every tile | 15 cycles in the tile, 16 at the top in every lane | benches, workload |
 | Throughput | 1 sample per tile per cycle, 16 in all | 1 (tile), 16 (top) | benches, workload |
 | Tile utilization | 60% | 59.7% at placement, 68.4% routed | tile-s96, tile-s96-route |
 | Channels between tiles | at most 10 um | 9.834 to 9.960 um | top-s96 |
 | Tile clock insertion, skew | at most 350 ps, 80 ps | 209.8 ps mean (220.6 max), 28.0 ps at SS | tile-s96-route |
-| Root to tile clock pin | 245 ps, 20 ps apart (plan) | 203.0 to 216.8 ps, 13.8 ps apart, flat on the routed top at SS | top-s96-r11 |
-| Root to tile flop | at most 595 ps, skew 100 ps | 377.8 to 421.3 ps, skew 43.5 ps, flat on the routed top at SS | top-s96-r11 |
-| Hub registers against tile flops (R1) | balanced | clk_core 9.8 ps after and clk_reg 13.9 ps before the tile flops' mean of 400.2 ps, flat on the routed top at SS | top-s96-r11 |
-| SLVT share | at most 32% per level | tile 13.6%, top 9.0%, both routed | tile-s96-route, top-s96-r11 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top 1.16% on VDD and 1.54% on VSS, an estimate with the SRAMs at 2.5 mW each | tile-s96-signoff, top-s96-r11 |
+| Root to tile clock pin | 245 ps, 20 ps apart (plan) | 203.2 to 218.3 ps, 15.1 ps apart, flat on the routed top at SS | top-s96-p24 |
+| Root to tile flop | at most 595 ps, skew 100 ps | 378.0 to 422.8 ps, skew 44.7 ps, flat on the routed top at SS | top-s96-p24 |
+| Hub registers against tile flops (R1) | balanced | clk_core 11.0 ps after and clk_reg 5.3 ps before the tile flops' mean of 401.1 ps, flat on the routed top at SS; sign-off's port skew of clk_core 11.7 ps at SS against 47.1 ps | top-s96-p24 |
+| SLVT share | at most 32% per level | tile 13.6%, top 8.9%, both routed | tile-s96-r13, top-s96-p24 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top 1.16% on VDD and 1.55% on VSS, an estimate with the SRAMs at 2.5 mW each | tile-s96-r13, top-s96-p24 |
 | East and west pin twins | equal offsets | 756 links, 0 apart | top-s96 |
-| Model agreement | within 10 ps | on the routed top, with views swept to 320 ps transitions: setup within 6.3 ps and hold within 6.4 ps at SS, hold within 7.7 ps at FF, on 2,234 tile pins | top-s96-r11 |
-| Flat timing | met | routed top: setup met at SS in both modes; hold -27.7 ps at FF in func and -10.8 ps in shift (open) | top-s96-r11 |
+| Model agreement | within 10 ps | on the routed top, with views swept to 320 ps transitions: setup within 6.2 ps and hold within 6.4 ps at SS, hold within 7.5 ps at FF, on 2,234 tile pins | top-s96-p24 |
+| Flat timing | met | routed top: met in both modes, setup +21.7 ps at SS, hold +2.6 ps at FF in func and +3.1 ps in shift | top-s96-p24 |
 | Tile size | about 24,000 cells | 24,442 routed (96 segments) | tile-s96-route |
 | Top own logic | about 15,000 cells, ceiling 30,000 | 39,717 at synthesis (open) | top-s96 |
 | Coverage | 90% of lines and branches | tile 100% / 98.5%, top 99.4% / 97.7% | CI coverage |
@@ -47,38 +47,28 @@ README was last changed in. Top figures that include an SRAM rest on the fakeram
 ## What is closed and what is open
 
 The specification, the reference model, the RTL of both levels, the benches, the
-constraints by mode and both flows are in place. **The tile is signed off**: one whole
-sign-off run of the routed tile gave SIGNOFF PASS with all 27 checks passed
+constraints by mode and both flows are in place. **Both levels pass sign-off.** One whole
+sign-off run of the routed tile gave SIGNOFF PASS with 28 checks passed
 (`runs/tile_route.rst`), and its LEF and Liberty at SS, TT and FF are written from the
-routed tile with extracted parasitics. The top has a designed clock tree (a tile trunk
-from the notch corner, the hub's tree balanced to the tiles' flops, and trees of their own
-for the port registers), which is balanced again on the global-route wires, and it is
-routed to GDS (`runs/top_route.rst`).
+routed tile with extracted parasitics, one corner a session. The top has a designed clock
+tree (a tile trunk from the notch corner, the hub's tree balanced to the tiles' flops, and
+trees of their own for the port registers), which is balanced again on the global-route
+wires and, for the sample row, once more on the routed wires by threshold-flavor swaps.
 
-The latest routed top is the eleventh pass (run top-s96-r11). Its lane codes and dither
-outputs get one repeater in every channel they cross, and the global router is given M8
-at no capacity as its top layer, since with M7 on top it blocks M7 over every tile and
-had sent the lane codes round the tiles on M3. With the codes straight on M7 over the
-tiles, setup is met on the extracted top (+34.3 ps in sign-off's slack check) and no pin
-misses the slew limit. One whole `signoff run` of it passed 26 checks, among them DRC,
-LVS and the static IR drop, and left slack and the port skew of `clk_core` open. The top clock check, the view agreement, the SLVT share and the
-scan shift through all ten chains pass on it, and flat timing meets setup in both modes.
+The signed-off top is run top-s96-p24: the thirteenth pass's routed database with the
+routed repair of commit `3b0e04b` (`runs/top_route.rst`). Both levels were built from a
+clean build folder in one session, and one whole `signoff run` of the top gave SIGNOFF
+PASS. The top clock check, the view agreement, flat timing in both modes, the SLVT share
+and the scan shift through all ten chains pass on it. The top's own logic is still over
+the plan's ceiling.
 
-The design as a whole is **not signed off**. These items are open:
+These items stay open:
 
-- hold on 23 endpoints at FF (-27.7 ps) and 5 at TT (-12.9 ps), in both modes. The worst
-  are scan hops from the aligner's row registers to the estimator's difference registers,
-  whose clock arrives 76 ps later at FF, and they need hold cells before detailed routing;
-- port skew of `clk_core` at SS (50.4 ps against 47.1 ps): the aligner's row registers
-  arrive 50 ps before the mean on the extracted wires, which is also why the scan hops out
-  of the row miss hold;
-- flat timing, which misses hold at FF by 27.7 ps in func on the same scan hops and by
-  10.8 ps in shift, where tile B0's upstream chain output reaches the loader;
-- the top's own logic, at 39,717 cells against a ceiling of 30,000;
+- the top's own logic, at 39,717 cells against the plan's ceiling of 30,000;
 - 38 of the 96 entries of amplifier 2's table, which no 5-bit stage-3 code reads, and the
   four tile mutants on their write enables that no bench can see.
 
-The open items stand in `signoff/pending`. RTL freeze is declared at commit `505e30c`,
+The first item stands in `signoff/pending`. RTL freeze is declared at commit `505e30c`,
 the last commit that changed `rtl/`; a later RTL change needs a reason from a report, a
 review finding or a failing test.
 
