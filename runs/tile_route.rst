@@ -168,3 +168,10 @@ The whole ``signoff run`` gave::
 
   figures: ... cell_area_um2=3839.7 wire_length_um=83373 power_mw=10.41 period_ns=0.94117 setup_slack_ns=0.007741 hold_slack_ns=0.005667 ...
   SIGNOFF PASS dbc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The fourteenth pass rebuilt the tile again from a clean build folder on commit ``d387651``
+(run ``tile-s96-r14``), with ``make signoff`` on another new machine. Detailed routing
+took 73 minutes on six threads there and ended with no violation. Every figure came out
+as on ``tile-s96-r13`` (24,442 cells, setup +8.5 ps and hold +16.7 ps at SS in the flow's
+final check), and the whole ``signoff run`` again gave SIGNOFF PASS with 28 checks, with
+the same figures line.
