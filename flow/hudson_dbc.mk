@@ -43,7 +43,7 @@ TOP_CTS_INPUTS = flow/hudson_dbc/backend.mk flow/hudson_dbc/cts.mk flow/hudson_d
 TOP_ROUTE_INPUTS = flow/hudson_dbc/route.mk flow/hudson_dbc/grt_rules.tcl flow/hudson_dbc/lane_repeaters.tcl \
   flow/hudson_dbc/grt_balance.tcl flow/hudson_dbc/grt_hold.tcl
 TOP_ECO_INPUTS = flow/hudson_dbc/eco.mk flow/hudson_dbc/route_eco.tcl flow/hudson_dbc/route_eco_apply.tcl \
-  flow/hudson_dbc/final_rc.tcl flow/hudson_dbc/final_report.tcl
+  flow/hudson_dbc/route_clean.tcl flow/hudson_dbc/final_rc.tcl flow/hudson_dbc/final_report.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-check \
   top-check-bad top-figures top-clean top-force
@@ -112,7 +112,7 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_CHECKS)/grt_gat
 	$(TOP_BACKEND) do-5_2_route
 
 # Fill cells, then the timing repair on the routed database: extract it, then repair a fresh copy
-# of it on those wires
+# of it on those wires. Last, reroute the nets of any violation that detailed routing left.
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256 | $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_BACKEND) do-5_3_fillcell
 	rm -f $(TOP_RESULTS)/5_4_eco.spef $(TOP_RESULTS)/5_4_eco.odb
@@ -120,7 +120,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256 | $(TOP_RESULTS)/5_2_route.
 	  HUDSON_ECO_INPUT=5_3_fillcell.odb HUDSON_ECO_SPEF=5_4_eco.spef
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  HUDSON_ECO_INPUT=5_3_fillcell.odb HUDSON_ECO_SPEF=5_4_eco.spef HUDSON_ECO_OUTPUT=5_4_eco.odb
-	cp -p $(TOP_RESULTS)/5_4_eco.odb $@
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_clean.tcl RUN_LOG_NAME_STEM=5_5_clean \
+	  HUDSON_CLEAN_INPUT=5_4_eco.odb HUDSON_CLEAN_OUTPUT=5_route.odb
 	$(TOP_BACKEND) do-5_route.sdc
 
 # Final database, extraction report and GDS

@@ -55,6 +55,10 @@ top-s96-r13      top    38a27b3    global rt   -32.8      -32.8     +6.6       0
 top-s96-r13      top    38a27b3    sign-off    +33.8      0         +0.3       0         0      8,109.1      top_route
 top-s96-p24      top    3b0e04b    final       +34.3      0         +0.6       0         0      8,109.1      top_route
 top-s96-p24      top    3b0e04b    sign-off    +33.8      0         +2.6       0         0      8,109.1      top_route
+tile-s96-r14     tile   d387651    sign-off    +7.7       0         +5.7       0         0      3,839.7      tile_route
+top-s96-r14      top    d387651    global rt   -32.8      -32.8     +6.6       0         --     --           top_route
+top-s96-h1       top    --         placement   +42.9      0         -22.1      --        --     --           top_size
+top-s96-h1       top    --         global rt   +17.1      0         +5.1       0         --     --           top_size
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.
