@@ -44,6 +44,7 @@ TOP_ROUTE_INPUTS = flow/hudson_dbc/route.mk flow/hudson_dbc/grt_rules.tcl flow/h
   flow/hudson_dbc/grt_balance.tcl flow/hudson_dbc/grt_hold.tcl
 TOP_ECO_INPUTS = flow/hudson_dbc/eco.mk flow/hudson_dbc/route_eco.tcl flow/hudson_dbc/route_eco_apply.tcl \
   flow/hudson_dbc/route_clean.tcl flow/hudson_dbc/final_rc.tcl flow/hudson_dbc/final_report.tcl
+TOP_DRV_INPUTS = flow/hudson_dbc/route_drv.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-check \
   top-check-bad top-figures top-clean top-force
@@ -66,6 +67,9 @@ $(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/cts.sha256 top-force
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/route.sha256 top-force
 	@$(TOP_STAMP) $@ --text "$$(cat $<)" $(TOP_ECO_INPUTS)
+
+$(TOP_STAMPS)/drv.sha256: $(TOP_STAMPS)/eco.sha256 top-force
+	@$(TOP_STAMP) $@ --text "$$(cat $<)" $(TOP_DRV_INPUTS)
 
 top-force:
 
@@ -113,7 +117,7 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_CHECKS)/grt_gat
 
 # Fill cells, then the timing repair on the routed database: extract it, then repair a fresh copy
 # of it on those wires. Last, reroute the nets of any violation that detailed routing left.
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256 | $(TOP_RESULTS)/5_2_route.odb
+$(TOP_RESULTS)/5_5_clean.odb: $(TOP_STAMPS)/eco.sha256 | $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_BACKEND) do-5_3_fillcell
 	rm -f $(TOP_RESULTS)/5_4_eco.spef $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
@@ -121,11 +125,17 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256 | $(TOP_RESULTS)/5_2_route.
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  HUDSON_ECO_INPUT=5_3_fillcell.odb HUDSON_ECO_SPEF=5_4_eco.spef HUDSON_ECO_OUTPUT=5_4_eco.odb
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_clean.tcl RUN_LOG_NAME_STEM=5_5_clean \
-	  HUDSON_CLEAN_INPUT=5_4_eco.odb HUDSON_CLEAN_OUTPUT=5_route.odb
+	  HUDSON_CLEAN_INPUT=5_4_eco.odb HUDSON_CLEAN_OUTPUT=5_5_clean.odb
+
+# Slew repair by flavor swaps on the rerouted database, a stage of its own so that a change to it
+# does not route again
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/drv.sha256 | $(TOP_RESULTS)/5_5_clean.odb
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_drv.tcl RUN_LOG_NAME_STEM=5_6_drv \
+	  HUDSON_DRV_INPUT=5_5_clean.odb HUDSON_ECO_SPEF=5_4_eco.spef HUDSON_DRV_OUTPUT=5_route.odb
 	$(TOP_BACKEND) do-5_route.sdc
 
 # Final database, extraction report and GDS
-$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco.sha256 $(TOP_TILE_GDS) | $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/drv.sha256 $(TOP_TILE_GDS) | $(TOP_RESULTS)/5_route.odb
 	$(TOP_BACKEND) do-finish
 	$(TOP_BACKEND) do-gds ADDITIONAL_GDS=$(TOP_TILE_GDS)
 
