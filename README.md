@@ -62,9 +62,21 @@ PASS. The top clock check, the view agreement, flat timing in both modes, the SL
 and the scan shift through all ten chains pass on it. The top's own logic is still over
 the plan's ceiling.
 
+A whole rebuild with `make signoff` on another machine (the fourteenth pass) gave the
+tile SIGNOFF PASS with the same figures and repeated the top's global route exactly, but
+detailed routing left one short and the routed top one slew miss. Two stages now repair
+both on the routed database (a reroute of the violating nets and a flavor swap of the
+slow driver). Their database, run top-s96-p25, meets timing in the final report, passes
+the own checks and had passed 26 checks of a whole `signoff run`, with none failed and drc
+still running, when this was written. It is not signed off.
+
 These items stay open:
 
-- the top's own logic, at 39,717 cells against the plan's ceiling of 30,000;
+- the top's own logic, at 39,717 cells against the plan's ceiling of 30,000. A first
+  attempt took it to 32,471 cells at synthesis and is kept as a patch
+  (`runs/top_size.rst`);
+- a whole `make signoff` through the new repair stages, with a finished sign-off of the
+  rebuilt top;
 - 38 of the 96 entries of amplifier 2's table, which no 5-bit stage-3 code reads, and the
   four tile mutants on their write enables that no bench can see.
 
