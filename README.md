@@ -66,17 +66,16 @@ A whole rebuild with `make signoff` on another machine (the fourteenth pass) gav
 tile SIGNOFF PASS with the same figures and repeated the top's global route exactly, but
 detailed routing left one short and the routed top one slew miss. Two stages now repair
 both on the routed database (a reroute of the violating nets and a flavor swap of the
-slow driver). Their database, run top-s96-p25, meets timing in the final report, passes
-the own checks and had passed 26 checks of a whole `signoff run`, with none failed and drc
-still running, when this was written. It is not signed off.
+slow driver). Their database, run top-s96-p25, passes the own checks, and one whole `signoff run` of
+it gave SIGNOFF PASS with 29 checks (setup +35.9 ps at SS, hold +3.8 ps at FF).
 
 These items stay open:
 
 - the top's own logic, at 39,717 cells against the plan's ceiling of 30,000. A first
   attempt took it to 32,471 cells at synthesis and is kept as a patch
   (`runs/top_size.rst`);
-- a whole `make signoff` through the new repair stages, with a finished sign-off of the
-  rebuilt top;
+- one uninterrupted `make signoff` through the new repair stages (run top-s96-p25 applied
+  them to the rebuild's routed database afterwards);
 - 38 of the 96 entries of amplifier 2's table, which no 5-bit stage-3 code reads, and the
   four tile mutants on their write enables that no bench can see.
 
