@@ -50,9 +50,14 @@ early: tile-place top-synth
 
 # Every level from its committed files to GDS and views, then sign-off of the tile and the top and
 # the project's own checks of the whole. It takes hours and runs outside CI. Every step runs, and
-# the last line lists the steps that failed.
+# the last line lists the steps that failed. The tile's sign-off runs beside the top's flow, and the
+# own checks beside the top's sign-off, each with a fixed share of the 15 cores. Give
+# SIGNOFF_RECORD=--record to renew runs/signoff.csv from this run.
 SIGNOFF_OWN_CHECKS = tile-final-check top-check top-placed-check top-clock-check flat-timing view-agreement \
   scan-shift-final xcheck-tile xcheck-top vt-share-final
+SIGNOFF_TILE_CORES := 3
+SIGNOFF_TOP_CORES := 11
+SIGNOFF_RECORD ?=
 
 # The sub-makes are called through a variable of their own, so that a dry run (make -n) prints the
 # recipe instead of running the sign-off steps in it.
@@ -63,10 +68,19 @@ signoff:
 	@failed=""; \
 	step() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
 	step tile-backend $(SIGNOFF_MAKE) tile-backend; \
-	step signoff-tile signoff run signoff/dbc_tile.toml -j $(SIGNOFF_CORES); \
+	echo "== signoff-tile (beside top-final, log in build/signoff/signoff_tile.log)"; \
+	signoff run signoff/dbc_tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_RECORD) >build/signoff/signoff_tile.log 2>&1 & \
+	tile_run=$$!; \
 	step top-final $(SIGNOFF_MAKE) top-final; \
-	step signoff-top signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_CORES) -D variant=$(TOP_FLOW_VARIANT); \
+	wait $$tile_run || failed="$$failed signoff-tile"; \
+	tail -n 40 build/signoff/signoff_tile.log; \
+	echo "== signoff-top (beside the own checks, log in build/signoff/signoff_top.log)"; \
+	signoff run signoff/hudson_dbc.toml -j $(SIGNOFF_TOP_CORES) -D variant=$(TOP_FLOW_VARIANT) $(SIGNOFF_RECORD) \
+	  >build/signoff/signoff_top.log 2>&1 & \
+	top_run=$$!; \
 	for check in $(SIGNOFF_OWN_CHECKS); do step $$check $(SIGNOFF_MAKE) $$check; done; \
+	wait $$top_run || failed="$$failed signoff-top"; \
+	tail -n 60 build/signoff/signoff_top.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -36,3 +36,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16.0
+
+# Outline at 60% utilization of the scan-inserted tile (77.328 by 76.95 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5950.4

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size ceiling of the top's own logic: twice the 15,000-cell estimate
+# Size setting of the top's own logic: twice the specification's 15,000-cell estimate
 cells = 30000
 
 # Static drop share of the 3% per rail (each tile takes 1.0%)
@@ -64,3 +64,8 @@ output_ns = [0.0, 0.85]
 figure = "bench_samples_per_cycle"
 min = 16.0
 
+# Bounding box of the L, fixed at RTL freeze: 6 by 4 tile slots with 10 um channels and a
+# 10 um ring around them (533.736 by 357.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 190800.0

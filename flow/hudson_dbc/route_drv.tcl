@@ -32,8 +32,9 @@ set hold_margin $::env(HUDSON_ECO_HOLD_MARGIN_PS)
 set violators [slew_violators]
 puts "route_drv.tcl: [llength $violators] pins over their slew limit"
 foreach name $violators {
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
+  # Look the pin up by its exact name, since get_pins would read a bus bit such as x[3] as a pattern
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
     error "route_drv.tcl: pin $name of the slew report is not in the design"
   }
   set net [get_nets -of_objects $pin]
