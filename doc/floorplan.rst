@@ -3,13 +3,13 @@ Floorplan
 =========
 
 Hudson-DBC is laid out in two levels. The tile ``dbc_tile`` is hardened
-once as a hard macro of about 70 by 70 um. The top ``hudson_dbc`` places 16 copies of it on a
+once as a hard macro of 77.328 by 76.950 um. The top ``hudson_dbc`` places 16 copies of it on a
 grid of slots, puts its own logic (the hub) and the two table SRAMs in the
 slots that the tiles leave free, and keeps the north-east quarter of its
 bounding box empty for the sample-clock buffer. Every coordinate of the top
 follows from the tile's size, so the top is rebuilt unchanged when the
-tile's abstract grows or shrinks. The values below are for the tile's
-current abstract of 70.416 by 70.200 um.
+tile's abstract grows or shrinks. The values below are for the routed tile
+of 96 segments.
 
 
 Tile
@@ -17,7 +17,7 @@ Tile
 
 The tile's size is set by a utilization of 60% of its scan-inserted
 netlist (`Sizes, budgets and margins <constraints_budget.rst>`_), which
-gives 70.416 by 70.200 um at the first placement. Data flows from south to
+gives 77.328 by 76.950 um at 96 segments. Data flows from south to
 north, so the pins sit on the edges that face their neighbours.
 
 .. list-table::
@@ -89,16 +89,16 @@ ends one ring beyond the last slot, rounded up to four placement sites
      - 5
    * - Column x
      - 9.984
-     - 90.432
-     - 170.832
-     - 251.232
-     - 331.680
-     - 412.080
+     - 97.248
+     - 184.512
+     - 271.776
+     - 359.040
+     - 446.304
    * - Row y
      - 9.984
-     - 90.240
-     - 170.496
-     - 250.560
+     - 96.768
+     - 183.552
+     - 270.336
      -
      -
 
@@ -119,7 +119,7 @@ and 3). Its corner lies in the middle of the channels that bound it:
 
    x_n = \frac{x_2 + w + x_3}{2}, \qquad y_n = \frac{y_1 + h + y_2}{2}
 
-which is (246.240, 165.468) um. Half of each of those channels (about
+which is (266.808, 178.635) um. Half of each of those channels (about
 5 um) stays in the block, so the tiles next to the notch keep a channel on
 their notch side.
 
@@ -186,21 +186,22 @@ find exactly 16 tiles.
 Hub and SRAMs
 =============
 
-The hub fills column 2 of rows 2 and 3, a slot of w by 2h + c (70.416 by
-150.264 um) from (170.832, 170.496) um. It borders the notch and the clock
+The hub fills column 2 of rows 2 and 3, a slot of w by 2h + c (77.328 by
+163.734 um) from (184.512, 183.552) um. It borders the notch and the clock
 entry, and both channels leave it through the channel between columns 1
 and 2: channel B at row 3 to B0, whose logical west edge faces east, and
 channel A down to A0 in row 1.
 
-The two ``fakeram_256x64`` macros (16.72 by 42 um) stand side by side at
-the foot of the hub, in orientation R0 so that their pin edge faces west
-towards the loaders. The first starts a quarter of the hub's width in from
-its west edge, and the second a quarter of the hub's width east of the
-first, which leaves about 17.6 um of rows west of each pin edge for the
-SRAM ports. Both sit 5 um above the hub's lower edge, and their origins are
-rounded to 0.192 um like the tiles'. The hook stops if the pair
-does not fit, which the 84 um tall ``fakeram_256x128`` (above 64 segments)
-also does side by side.
+The two ``fakeram_256x128`` macros (16.72 by 84 um, used above 64
+segments) stand side by side at the foot of the hub, in orientation R0 so
+that their pin edge faces west towards the loaders. The first starts a
+quarter of the hub's width in from its west edge, and the second a quarter
+of the hub's width east of the first one's east edge, which leaves about
+19.4 um of rows west of each pin edge for the SRAM ports. Both sit 5 um
+above the hub's lower edge, at y = 188.544 um, and their origins are
+rounded to 0.192 um like the tiles' (x = 203.904 and 240.000 um). The hook
+stops if the pair does not fit. At 64 segments or fewer the
+``fakeram_256x64`` (16.72 by 42 um) takes the same places.
 
 The hub's own cells are placed by the global placer. They fill the hub
 slot first and spill into the channels and the ring, where rows run
@@ -431,7 +432,8 @@ attempt is described in the top's routing record.
 Results at placement
 ====================
 
-The first placement of the top on the tile's first abstract gives:
+The placed top at 96 segments, on the routed tile's views (run
+``top-s96-r14``, whose placement the signed-off top keeps), gives:
 
 .. list-table::
    :header-rows: 1
@@ -440,26 +442,29 @@ The first placement of the top on the tile's first abstract gives:
    * - Figure
      - Value
    * - Die (bounding box)
-     - 492.696 by 331.020 um
+     - 533.736 by 357.480 um
+   * - Notch corner
+     - (266.808, 178.635) um
    * - Hub cells after synthesis
-     - 37,323, of which 9,020 flip-flops
+     - 39,717
    * - Hub flip-flops on scan chains 8 and 9
-     - 4,507 each
+     - 4,749 and 4,748
    * - Standard-cell area, share of the rows
-     - 6,460 um\ :sup:`2`, 21.4%
-   * - Cells inside the hub slot, outside it
-     - 24,369 and 13,905
-   * - Sample output register to its pin
-     - 5.3 um median, 11.4 um at most
+     - 6,787 um\ :sup:`2`, 22.1%
+   * - Sample output registers outside the north ring
+     - none of 258
    * - Rows, cells, pins and wires in the notch
      - none
-   * - Setup slack at SS, ideal clocks, placement parasitics
-     - -162.5 ps (in the loader, ahead of timing repair)
+   * - Floorplan check
+     - 100 of 100 rules pass
 
-The hub's cell count is above its ceiling of 30,000, and the hub slot holds
-about two thirds of its cells. The rest sit in the channels between the
-tiles of columns 0 and 1 and in the ring, which leaves the channels around
-the tiles in rows 0 and 1 mostly free for the chain links.
+The hub's cell count is above the size setting of 30,000 and within
+sign-off's bar of 45,000. Its corrected estimate of 40,000 cells is derived
+in `Specification <specification.rst>`_ (section Sizing). The hub slot
+holds 26,515 of the placed cells and 14,187 lie outside it (taps and fill
+not counted). Those sit in the channels between the tiles
+of columns 0 and 1 and in the ring, which leaves the channels around the
+tiles in rows 0 and 1 mostly free for the chain links.
 
 
 Running the flow

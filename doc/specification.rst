@@ -621,10 +621,11 @@ Sizing
      - About 3,300 flip-flops (2,048 of them in tables), 2,000
        multiplexers, four multipliers, correlators
    * - ``hudson_dbc`` (hub)
-     - 15,000 cells
-     - 30,000
-     - Estimator, aligner (about 800 flip-flops), result registers (about
-       1,000 flip-flops), AXI port, loaders
+     - 40,000 cells
+     - 30,000 (size setting)
+     - Estimator snapshot columns and state rings, two difference engines
+       and SRAM ports, settings of all 32 amplifiers, loaders, aligner
+       (about 800 flip-flops), AXI port
 
 The table segments set the tile's size more than anything else.
 ``SEGMENTS`` is a constant of ``dbc_pkg`` and is never overridden at an
@@ -636,6 +637,68 @@ even and odd banks are equal. More segments make the inverse finer, so the
 added cells serve the function. The throughput does not depend on
 ``SEGMENTS``. The hub, the SRAM placement and the estimator's schedule are
 sized for 96 segments.
+
+The hub's first estimate was 15,000 cells. Its first synthesis at 96
+segments gave 39,717 cells, so the estimate is corrected to 40,000 cells at
+synthesis. The size setting of sign-off stays at 30,000 cells and holds the
+synthesized hub to 45,000 (1.5 times the setting). The hub is larger than
+first estimated for three reasons. The estimator keeps a snapshot of every
+correlation and a state ring for each amplifier. Each channel has its own
+difference engine and SRAM port. The stage-1 weights, LFSR seeds and dither
+delays of all 32 amplifiers are registers. The split by module is below
+(synthesized with each module kept apart, about 1.3% above the flat count).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Module (copies)
+     - Cells
+     - Flip-flops
+   * - ``dbc_est_channel`` (2)
+     - 10,377
+     - 2,414
+   * - ``dbc_settings`` (2)
+     - 8,013
+     - 2,462
+   * - ``dbc_est_difference`` (2)
+     - 4,673
+     - 458
+   * - ``dbc_sram_port`` (2)
+     - 4,090
+     - 818
+   * - ``dbc_est_column`` (8)
+     - 3,208
+     - 1,600
+   * - ``dbc_loader`` (2)
+     - 2,532
+     - 502
+   * - ``dbc_est_divider`` (4)
+     - 2,273
+     - 264
+   * - ``dbc_estimator``
+     - 1,631
+     - 245
+   * - ``dbc_core_regs``
+     - 1,092
+     - 170
+   * - ``dbc_est_multiplier`` (2)
+     - 886
+     - 158
+   * - ``dbc_aligner``
+     - 848
+     - 323
+   * - ``dbc_axi_regs``
+     - 516
+     - 98
+   * - Others
+     - 84
+     - 23
+
+Area can be recovered in the hub after the first release, by holding
+alternate entries of the snapshot columns and state rings inverted and by
+keeping the settings in clock-gated rings. That change is kept as a patch
+with its measurements in the run record "Top size: first attempt at the hub's ceiling".
 
 
 Timing budgets across the tile boundary
