@@ -12,7 +12,8 @@ include flow/top_checks.mk
 SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help cases bench mutants coverage early check-floorplan check-faults ci signoff scan-shift-final vt-share-final clean
+.PHONY: help cases bench mutants coverage early check-floorplan check-faults ci signoff scan-shift-final vt-share-final clean \
+  tile-picture
 
 help:
 	@echo "make cases            regenerate the model's test vectors in tests/cases"
@@ -267,6 +268,15 @@ early-bad-%: $(TILE_ODB)
 	! (cd $(EARLY_BAD)/$* && signoff run signoff/dbc_tile.toml -j $(SIGNOFF_CORES) --early $(abspath $<) \
 	  --out $(abspath $(EARLY_BAD))/$*.out) > $(EARLY_BAD)/$*.log
 	grep -q "^SIGNOFF FAIL" $(EARLY_BAD)/$*.log
+
+# Routed tile with its cells coloured by unit, for the run records
+TILE_FIGURES := build/dbc_tile/figures
+
+tile-picture: $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_FIGURES)
+	$(ODB_PYTHON) scripts/tile_units.py --odb $< --out $(TILE_FIGURES)/tile_units.tsv
+	klayout -zz -rd outlines=$(TILE_FIGURES)/tile_units.tsv -rd image=$(TILE_FIGURES)/tile_units.png \
+	  -r scripts/tile_units_image.py
 
 # SLVT share of the top (the tile flow checks its own at synthesis and placement)
 vt-share-top:
