@@ -52,7 +52,16 @@ foreach name $violators {
     continue
   }
   replace_cell [get_cells -of_objects $driver] [sta::find_liberty_cell $faster]
-  puts [format "route_drv.tcl: %s driven by %s, %s to %s, hold %.1f ps before" $name [$inst getName] $master $faster $hold]
+
+  # Undo a swap that takes the driver's hold slack under the margin
+  set after [get_property [sta::find_pin [get_full_name $driver]] slack_min]
+  if {$after < $hold_margin} {
+    replace_cell [get_cells -of_objects $driver] [sta::find_liberty_cell $master]
+    puts [format "route_drv.tcl: %s driven by %s, %s kept, hold %.1f ps as %s" $name [$inst getName] $master $after $faster]
+    continue
+  }
+  puts [format "route_drv.tcl: %s driven by %s, %s to %s, hold %.1f ps before and %.1f ps after" \
+    $name [$inst getName] $master $faster $hold $after]
 }
 puts "route_drv.tcl: [llength [slew_violators]] pins over their slew limit after the swaps"
 report_check_types -max_slew -max_capacitance -violators
