@@ -8,6 +8,7 @@ export TMPDIR ?= /tmp
 include flow/dbc_tile.mk
 include flow/hudson_dbc.mk
 include flow/top_checks.mk
+include flow/handoff.mk
 
 SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := build/signoff
@@ -25,6 +26,7 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets of both placed levels"
 	@echo "make ci               what continuous integration runs"
 	@echo "make signoff          every level to GDS, sign-off and the own checks (hours, outside CI)"
+	@echo "make handoff          views of both levels for chip integration in build/handoff (TOP_FLOW_VARIANT=...)"
 
 # Model vectors
 cases:
