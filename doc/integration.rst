@@ -209,3 +209,127 @@ register stage next to the outputs. The total, and the fixed delay from
 After a SYSREF that moves the multiblock phase, the aligner re-phases and
 counts the event in the REALIGN register. Neither latency depends on the
 window length, on the tables or on resets of the register domain.
+
+
+Hand-off set
+============
+
+You build the views of both levels from their signed-off databases with::
+
+   make handoff TOP_FLOW_VARIANT=p25
+
+The command writes them to ``build/handoff``, in a folder for each level,
+and lists them in ``build/handoff/MANIFEST`` with their size and sha256
+and the sha256 of the database each was written from. It prints the same
+table when it ends. The first run takes about 15 minutes at four threads.
+A later run writes a view again only when the content of one of its
+inputs has changed, and then checks the whole set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Files
+     - Written from
+     - Content
+   * - ``dbc_tile.gds``, ``hudson_dbc.gds``
+     - each level's ``6_final.gds``
+     - Layout. The top's GDS already holds the tile's layout, merged by the
+       flow.
+   * - ``dbc_tile.lef``, ``dbc_tile_ss.lib``, ``dbc_tile_tt.lib``,
+       ``dbc_tile_ff.lib``
+     - ``build/dbc_tile/views``
+     - The tile's abstract and timing views, the files that the top was
+       built and signed off with
+   * - ``hudson_dbc.lef``
+     - the top's ``6_final.odb``
+     - Abstract of the L, with the notch free on every layer
+   * - ``hudson_dbc_ss.lib``, ``hudson_dbc_tt.lib``, ``hudson_dbc_ff.lib``
+     - the top's ``6_final.odb``
+     - OpenSTA's timing model of the top at each corner
+   * - ``dbc_tile.v``, ``hudson_dbc.v``
+     - each level's ``6_final.odb``
+     - Netlist without fillers, taps and decaps
+   * - ``dbc_tile.spef``, ``hudson_dbc.spef``
+     - each level's ``6_final.odb``
+     - Extracted parasitics, for SS, TT and FF alike
+   * - ``dbc_tile_func.sdc``, ``dbc_tile_shift.sdc``,
+       ``hudson_dbc_func.sdc``, ``hudson_dbc_shift.sdc``
+     - each level's ``6_final.odb``
+     - Constraints of each mode, resolved on the final database
+
+ASAP7 has one extraction model, so one SPEF serves every corner. Sign-off
+writes the same extraction under the names SS, TT and FF, and the
+command compares its own extraction with each of them.
+
+The constraints are the project's SDC files read in each mode on the
+final database and written back by OpenSTA. Their values are in ps and
+fF, as a ``set_units`` line states. The port budgets count from the
+register nearest the mean clock arrival, chosen with all three corners
+loaded. That register is within 0.6 ps of the mean at every corner, while
+sign-off chooses one for each corner.
+
+Each Liberty file is written in a session with that corner's libraries
+alone, the tile's Liberty of the same corner and the SRAM's typical view,
+with the clock ports undriven. The model has scalar setup and hold checks
+without derates, and one clock-to-output arc, the late one, for each
+output. Hold at your registers behind the block's outputs therefore reads
+the late clock-to-output, and you should time it on the netlist and SPEF
+when the margin is small.
+
+The LEF covers the L on every layer that the block uses, M1 to M9 and
+the threshold-voltage implants, and leaves the notch without any OBS or
+pin. Each pin is cut out of the OBS with its layer's spacing around it.
+Both clock pins end 0.5 um short of the notch's edges, so the OBS also
+leaves the strip between each of them and the notch open, and no other
+metal of the block lies there. The supply pins are the M8 and M9 straps
+of the database.
+
+The top's GDS holds two rectangles over the notch that mark and draw
+nothing: the die boundary on 235/0 and the placement blockage of the
+notch, which the GDS merge writes on a layer of its own.
+
+
+Checks of the set
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - It fails when
+   * - Tile in the top's GDS
+     - the top's GDS lacks the tile cell, places it other than 16 times,
+       or its tile cell differs from the tile's own GDS in outline, shapes
+       or subcells, or any other shape lies in the notch
+   * - Tile views
+     - the top's synthesis stamp, recomputed from the RTL, these views and
+       the synthesis inputs, differs from the one the top was built with,
+       or the tile master in the top's database differs from the LEF in
+       size, pins or shapes
+   * - Parasitics
+     - the extraction differs from any of sign-off's SS, TT and FF files
+       in anything but the date line
+   * - Constraints
+     - the resolved constraints differ from those sign-off resolved at
+       any corner in anything but the reference registers
+   * - Top LEF
+     - a pin or OBS lies in the notch or outside the L, the size is not
+       the die's, the pins differ from the GDS's pin shapes and labels, or
+       metal of the block lies where the LEF has no OBS and no pin
+   * - Top Liberty
+     - the model does not read back, lacks a pin of the block, or lacks
+       setup, hold, clock-to-output or clock tree arcs
+   * - Manifest
+     - a view is missing or empty, differs from the file recorded, or its
+       database has changed since it was written
+
+The synthesis stamp names the RTL and view files by their absolute paths
+in the folder that synthesis ran in. The check takes that folder from the
+top's synthesis logs and lists this folder's files under its names, so it
+holds wherever you run it.
+
+``make handoff-bad`` runs the manifest check on copies of the set with one
+view taken away, one emptied and one recorded from another database, and
+passes when each fails on its own line.
