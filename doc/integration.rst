@@ -216,7 +216,7 @@ Hand-off set
 
 You build the views of both levels from their signed-off databases with::
 
-   make handoff TOP_FLOW_VARIANT=p25
+   make handoff
 
 The command writes them to ``build/handoff``, in a folder for each level,
 and lists them in ``build/handoff/MANIFEST`` with their size and sha256

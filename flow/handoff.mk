@@ -29,7 +29,8 @@ HANDOFF_TILE_VIEW_FILES = $(addprefix $(HANDOFF_TILE_VIEWS)/,dbc_tile.lef dbc_ti
 HANDOFF_TOP_SYNTH_STAMP = build/hudson_dbc/stamps/$(TOP_FLOW_VARIANT)/synth.sha256
 HANDOFF_TOP_SYNTH_LOGS = build/hudson_dbc/logs/asap7/hudson_dbc/$(TOP_FLOW_VARIANT)
 HANDOFF_SIGNOFF_TILE := build/signoff/dbc_tile
-HANDOFF_SIGNOFF_TOP = build/signoff/hudson_dbc_$(TOP_FLOW_VARIANT)
+# Sign-off writes the base variant to its default folder, and other variants to one named after them
+HANDOFF_SIGNOFF_TOP = build/signoff/hudson_dbc$(if $(filter-out base,$(TOP_FLOW_VARIANT)),_$(TOP_FLOW_VARIANT))
 
 # Platform files and the files that the constraints source
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7

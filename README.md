@@ -101,6 +101,6 @@ Python 3 with NumPy.
 | `make top-place`, `make top-final` | the top through placement; then its tree, routing, repair on the routed database and GDS |
 | `make flat-timing view-agreement top-clock-check` | the checks of the routed hierarchy |
 | `make signoff` | every level to GDS, sign-off of both and every check of the routed design (hours) |
-| `make handoff TOP_FLOW_VARIANT=p25` | the views of both levels for chip integration in `build/handoff`, with their manifest and checks |
+| `make handoff` | the views of both levels for chip integration in `build/handoff`, with their manifest and checks |
 
 The documents are in `doc/`, starting with `doc/index.rst`.
