@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
 # Top floorplan check
+#
+# --stage placed (the default) judges the placed top (3_place.odb) on every rule. --stage floorplan
+# judges the CI floorplan database (scripts/place_outputs.tcl: 2_floorplan.odb with its pins and the
+# sample output registers placed) on every rule that a floorplan decides, and prints each rule that
+# needs placement as NOT CHECKED, never as passed.
 
 import argparse
 import math
@@ -19,6 +24,7 @@ HUB_COLUMN = 2
 HUB_ROWS = (2, 3)
 CHAINS = {"a": (2, 5, 1, 1), "b": (0, 1, 3, -1)}
 SCAN_CHAINS = 10
+HUB_CHAINS = (8, 9)
 SLOT_TOLERANCE = 0.1
 DIE_TOLERANCE = 0.3
 CLOCK_CORNER_DISTANCE = 3.0
@@ -27,8 +33,20 @@ UTILIZATION_MAX = 0.60
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_PIN_LAYERS = {"M8", "M9"}
 
+# Rules that only the placed top decides: (rule, what it checks, why the floorplan cannot)
+PLACED_ONLY = {
+    "placement": ("every instance placed", "standard cells are placed by global and detailed placement"),
+    "utilization": ("standard-cell utilization of the rows",
+                    "placement adds port buffers, scan flops and repair; the settings' PLACE_DENSITY is checked"),
+    "scan": ("the hub's scan chains 8 and 9",
+             "flow/hudson_dbc/scan.tcl stitches them after global placement (chains 0 to 7, "
+             "through the tiles, are checked)"),
+}
+
 failures = []
 checked = 0
+skipped = []
+stage = "placed"
 
 
 def check(ok, rule, message):
@@ -38,6 +56,14 @@ def check(ok, rule, message):
         failures.append(f"{rule}: {message}")
         print(f"FAIL {rule}: {message}")
     return ok
+
+
+def not_checked(rule):
+    what, why = PLACED_ONLY[rule]
+    if rule in skipped:
+        return
+    skipped.append(rule)
+    print(f"NOT CHECKED {rule}: {what}, left to the placed check (make top-check): {why}")
 
 
 def pitch_x(tile_width):
@@ -161,7 +187,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--stage", choices=("floorplan", "placed"), default="placed",
+                        help="floorplan: the CI floorplan database, without the rules that need placement")
     args = parser.parse_args()
+    global stage
+    stage = args.stage
+    print(f"Stage: {stage}")
 
     settings = read_settings(args.config)
     print(f"Settings: {args.config}")
@@ -204,7 +235,9 @@ def main():
     # Notch free of rows, cells, pins and wires
     rows_in = [row.getName() for row in block.getRows() if overlaps(rect(row.getBBox(), scale), notch)]
     check(not rows_in, "notch", f"{len(rows_in)} rows in the notch, first {rows_in[:3]}")
-    insts_in = [inst.getName() for inst in block.getInsts() if overlaps(rect(inst.getBBox(), scale), notch)]
+    # Before placement only the placed instances (macros, taps, output registers) have a place to judge
+    insts_in = [inst.getName() for inst in block.getInsts() if (stage == "placed" or inst.isPlaced())
+                and overlaps(rect(inst.getBBox(), scale), notch)]
     check(not insts_in, "notch", f"{len(insts_in)} instances in the notch, first {insts_in[:3]}")
     pins_in = []
     for bterm in block.getBTerms():
@@ -229,11 +262,15 @@ def main():
                             notch):
                     wires_in.add(net.getName())
     check(not wires_in, "notch", f"wires of {sorted(wires_in)} in the notch")
-    print(f"Notch: {len(rows_in)} rows, {len(insts_in)} cells, {len(pins_in)} pins, {len(wires_in)} nets")
+    print(f"Notch: {len(rows_in)} rows, {len(insts_in)} {'cells' if stage == 'placed' else 'placed instances'}, "
+          f"{len(pins_in)} pins, {len(wires_in)} nets")
 
     # Every instance placed
-    unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
-    check(not unplaced, "placement", f"{len(unplaced)} unplaced instances, first {unplaced[:3]}")
+    if stage == "placed":
+        unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+        check(not unplaced, "placement", f"{len(unplaced)} unplaced instances, first {unplaced[:3]}")
+    else:
+        not_checked("placement")
 
     # Tiles in their slots, westbound tiles mirrored
     tiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == "dbc_tile"]
@@ -337,17 +374,22 @@ def main():
         check({"M7", "M8", "M9"} <= mesh, "layers", f"{supply} grid has {sorted(mesh)}, needs M7, M8 and M9")
 
     # Standard-cell utilization of the rows
-    row_area = sum((row.getBBox().dx() / scale) * (row.getBBox().dy() / scale) for row in block.getRows())
-    cell_area = sum((inst.getMaster().getWidth() / scale) * (inst.getMaster().getHeight() / scale)
-                    for inst in block.getInsts() if inst.getMaster().getType() == "CORE"
-                    or inst.getMaster().getType().startswith("CORE_"))
-    utilization = cell_area / row_area if row_area else 1.0
-    print(f"Utilization: {cell_area:.0f} um2 of cells in {row_area:.0f} um2 of rows ({100 * utilization:.1f}%)")
-    check(utilization <= UTILIZATION_MAX, "utilization", f"{100 * utilization:.1f}% above {100 * UTILIZATION_MAX:.0f}%")
+    if stage == "placed":
+        row_area = sum((row.getBBox().dx() / scale) * (row.getBBox().dy() / scale) for row in block.getRows())
+        cell_area = sum((inst.getMaster().getWidth() / scale) * (inst.getMaster().getHeight() / scale)
+                        for inst in block.getInsts() if inst.getMaster().getType() == "CORE"
+                        or inst.getMaster().getType().startswith("CORE_"))
+        utilization = cell_area / row_area if row_area else 1.0
+        print(f"Utilization: {cell_area:.0f} um2 of cells in {row_area:.0f} um2 of rows ({100 * utilization:.1f}%)")
+        check(utilization <= UTILIZATION_MAX, "utilization",
+              f"{100 * utilization:.1f}% above {100 * UTILIZATION_MAX:.0f}%")
+    else:
+        not_checked("utilization")
 
-    # Scan chains from scan_in[i] to scan_out[i]
+    # Scan chains from scan_in[i] to scan_out[i]; before placement only those through the tiles
+    chains = [index for index in range(SCAN_CHAINS) if stage == "placed" or index not in HUB_CHAINS]
     complete = 0
-    for index in range(SCAN_CHAINS):
+    for index in chains:
         if block.findBTerm(f"scan_in[{index}]") is None:
             check(False, "scan", f"no port scan_in[{index}]")
             continue
@@ -355,14 +397,24 @@ def main():
         if check(problem is None, "scan", f"chain {index} {problem}"):
             complete += 1
             print(f"Scan chain {index}: {length} top flops")
-    check(complete == SCAN_CHAINS, "scan", f"{complete} of {SCAN_CHAINS} chains complete")
+    check(complete == len(chains), "scan", f"{complete} of {len(chains)} chains complete")
+    if stage != "placed":
+        not_checked("scan")
 
     return finish()
 
 
 def finish():
-    print(f"{checked} checks, {len(failures)} failed")
-    print("FLOORPLAN PASS" if not failures else "FLOORPLAN FAIL")
+    if stage == "placed":
+        print(f"{checked} checks, {len(failures)} failed")
+        print("FLOORPLAN PASS" if not failures else "FLOORPLAN FAIL")
+    else:
+        for rule in PLACED_ONLY:
+            not_checked(rule)
+        print(f"{checked} checks, {len(failures)} failed, {len(skipped)} rules not checked at the {stage} stage: "
+              + ", ".join(f"{rule} ({PLACED_ONLY[rule][0]})" for rule in skipped))
+        print(f"FLOORPLAN STAGE {'PASS' if not failures else 'FAIL'} "
+              f"(the placed check, make top-check, judges {len(skipped)} rules more)")
     return 0 if not failures else 1
 
 
@@ -371,6 +423,6 @@ if __name__ == "__main__":
         status = main()
     except Exception as error:
         print(f"FAIL check: could not run ({error!r})")
-        print("FLOORPLAN FAIL")
+        print("FLOORPLAN FAIL" if stage == "placed" else "FLOORPLAN STAGE FAIL")
         status = 1
     sys.exit(status)

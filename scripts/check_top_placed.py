@@ -52,7 +52,8 @@ def core_utilization(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True, help="placed top")
+    parser.add_argument("--odb", required=True,
+                        help="placed top, or its CI floorplan: the tiles are fixed from the floorplan on")
     parser.add_argument("--tile-odb", required=True, help="placed tile whose abstract the top uses")
     args = parser.parse_args()
 

@@ -21,7 +21,11 @@ print("u_tile_a4 set to R0")
 
 # Drop a standard cell and a row into the notch
 cell = next(inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE" and inst.isPlaced())
+# On the floorplan the only placed cells are the fixed output registers and reset synchronizers
+status = cell.getPlacementStatus()
+cell.setPlacementStatus("PLACED")
 cell.setLocation(die.xMax() - 20 * scale, die.yMax() - 20 * scale)
+cell.setPlacementStatus(status)
 print(f"{cell.getName()} moved into the notch")
 row = block.getRows()[0]
 odb.dbRow_create(block, "notch_row", row.getSite(), int(die.xMax() - 40 * scale), int(die.yMax() - 30 * scale),
@@ -37,7 +41,8 @@ odb.dbBox.destroy(box)
 odb.dbBox_create(pin, layer, die.xMax() - height, 20 * scale, die.xMax(), 20 * scale + width)
 print("smp_valid moved to the east edge")
 
-# Cut scan chain 8 at its first flop, behind the port's input buffer
+# Cut scan chain 8 at its first flop, behind the port's input buffer. The floorplan has no chain 8
+# to cut: the flow stitches the hub's chains after global placement.
 net = block.findBTerm("scan_in[8]").getNet()
 cut = None
 while cut is None and net is not None:
@@ -48,7 +53,10 @@ while cut is None and net is not None:
         elif iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "HB")):
             following = next(term for term in iterm.getInst().getITerms() if term.isOutputSignal()).getNet()
     net = None if cut else following
-cut.disconnect()
-print(f"scan chain 8 cut at {cut.getInst().getName()}")
+if cut is not None:
+    cut.disconnect()
+    print(f"scan chain 8 cut at {cut.getInst().getName()}")
+else:
+    print("scan chain 8 not stitched in this database, left as it is")
 
 odb.write_db(db, sys.argv[2])
