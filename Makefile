@@ -21,9 +21,10 @@ help:
 	@echo "make coverage         line and branch coverage of both benches"
 	@echo "make tile-place       tile through placement (also tile-synth, tile-floorplan, tile-abstract)"
 	@echo "make top-place        top through placement on the tile's views (TOP_TILE_VIEWS)"
+	@echo "make top-floorplan-check  the top's floorplan rules before placement, as CI checks them"
 	@echo "make early            sign-off early checks of both levels"
 	@echo "make check-floorplan  floorplan and scan targets of both placed levels"
-	@echo "make ci               what continuous integration runs"
+	@echo "make ci               what continuous integration runs, through the top's floorplan and its checks"
 	@echo "make signoff          every level to GDS, sign-off and the own checks (hours, outside CI)"
 
 # Model vectors
@@ -99,6 +100,7 @@ SLVT_MAX := 32
 TILE_ODB = $(TILE_RESULTS)/3_place.odb
 TILE_NETLIST = $(TILE_PLACE_REPORT)/3_place.v
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
+TOP_FLOORPLAN_CI = $(CI_WORK)/top_floorplan.odb
 TOP_NETLIST = $(CI_WORK)/hudson_dbc_placed.v
 TOP_RTL = rtl/dbc_pkg.sv $(filter-out rtl/dbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CLOCK_GATE_MODEL := tests/models/ICGx1_ASAP7_75t_R.v
@@ -112,13 +114,15 @@ TILE_XCHECK = python3 scripts/reset_xcheck.py --top dbc_tile --files $(TILE_RTL)
 TILE_SHIFT = python3 scripts/scan_shift.py --top dbc_tile --chains 0-3 --models $(CLOCK_GATE_MODEL)
 
 .PHONY: ci ci-function ci-layout ci-top-layout ci-bench ci-mutants ci-coverage ci-xcheck ci-tile-place ci-tile-abstract \
-  ci-tile-checks ci-tile-bad ci-early-tile ci-early-bad ci-top-synth ci-early-top ci-top-vt ci-top-place \
-  ci-top-checks xcheck-tile xcheck-top xcheck-bad tile-check tile-check-bad placed-check placed-check-bad \
-  scan-shift-tile scan-shift-bad scan-shift-hub scan-shift-top early-tile early-top early-bad vt-share-top vt-share-bad \
-  top-placed-check top-placed-check-bad
+  ci-tile-checks ci-tile-bad ci-early-tile ci-early-bad ci-top-synth ci-early-top ci-top-vt ci-top-floorplan \
+  ci-top-floorplan-checks ci-top-place ci-top-checks xcheck-tile xcheck-top xcheck-bad tile-check tile-check-bad \
+  placed-check placed-check-bad scan-shift-tile scan-shift-bad scan-shift-hub scan-shift-top early-tile early-top \
+  early-bad vt-share-top vt-share-bad top-placed-check top-placed-check-bad top-floorplan-check top-floorplan-check-bad \
+  top-floorplan-tiles-check top-floorplan-tiles-check-bad
 
 # Every step logs to build/ci/logs, and a failed step stops only the steps that need it.
-# The top is placed only when CI_TOP_PLACE=1, which adds about 35 minutes.
+# The top runs through its floorplan, and its floorplan rules are checked there; the top is placed,
+# and its placed checks and scan shift run, only when CI_TOP_PLACE=1, which adds about 35 minutes.
 ci:
 	rm -rf $(CI_LOGS)
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) TOP_TILE_VIEWS=$(TILE_ABSTRACT) ci-function ci-layout \
@@ -126,7 +130,7 @@ ci:
 	@echo "ci: all steps passed"
 
 ci-function: ci-mutants ci-coverage ci-xcheck
-ci-layout: ci-tile-checks ci-tile-bad ci-early-tile ci-early-bad ci-early-top ci-top-vt
+ci-layout: ci-tile-checks ci-tile-bad ci-early-tile ci-early-bad ci-early-top ci-top-vt ci-top-floorplan-checks
 ci-top-layout: ci-top-checks
 
 # Benches first, then mutants
@@ -175,8 +179,18 @@ ci-early-top: ci-top-synth
 ci-top-vt: ci-top-synth
 	$(CI_STEP) top-vt -- $(MAKE) --no-print-directory vt-share-top
 
-# Placed top, with the floorplan checks and the chains through the tiles
-ci-top-place: ci-top-synth
+# The top's floorplan, with its pins and sample output registers placed as placement places them but
+# without global placement, then the floorplan rules that need no placement, and their bad cases
+ci-top-floorplan: ci-top-synth
+	$(CI_STEP) top-floorplan -- $(MAKE) --no-print-directory top-floorplan $(TOP_FLOORPLAN_CI)
+
+ci-top-floorplan-checks: ci-top-floorplan ci-tile-place
+	$(CI_STEP) top-floorplan-checks -- $(MAKE) --no-print-directory -k top-floorplan-check top-floorplan-check-bad \
+	  top-floorplan-tiles-check top-floorplan-tiles-check-bad
+
+# Placed top, with the floorplan checks and the chains through the tiles. It waits for the floorplan
+# step, which builds the same 2_floorplan.odb.
+ci-top-place: ci-top-synth ci-top-floorplan
 	$(CI_STEP) top-place -- $(MAKE) --no-print-directory top-place
 
 ci-top-checks: ci-top-place
@@ -288,6 +302,51 @@ top-placed-check-bad: $(TOP_PLACED) $(TILE_ODB)
 	  > $(CI_WORK)/top_bad/tiles.log
 	grep -q "FAIL twins: .*u_tile_a2" $(CI_WORK)/top_bad/tiles.log
 	grep -q "FAIL channels: .*east of u_tile_a1" $(CI_WORK)/top_bad/tiles.log
+	@echo "Bad case fails as expected"
+
+# The top's floorplan before placement: 2_floorplan.odb with the pins placed and the sample output
+# registers and reset synchronizers placed by the flow's own outputs.tcl (scripts/place_outputs.tcl)
+$(TOP_FLOORPLAN_CI): $(TOP_RESULTS)/2_floorplan.odb scripts/place_outputs.tcl flow/hudson_dbc/outputs.tcl
+	mkdir -p $(dir $@)
+	$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/place_outputs.tcl RUN_LOG_NAME_STEM=ci_place_outputs \
+	  HUDSON_CI_INPUT=$(abspath $<) HUDSON_CI_OUTPUT=$(abspath $@)
+
+# The top's floorplan rules on that database; the rules that need placement are printed as not checked
+TOP_FLOORPLAN_BAD := $(CI_WORK)/top_floorplan_bad
+
+top-floorplan-check: $(TOP_FLOORPLAN_CI)
+	$(TOP_CHECK) --stage floorplan --odb $< --config flow/hudson_dbc/config.mk
+
+# The bad cases of top-check-bad, but for the cut of scan chain 8: the flow stitches the hub's chains
+# (flow/hudson_dbc/scan.tcl) after global placement, so the floorplan has no chain 8 to cut, and the
+# check leaves the hub's chains to the placed check, which it must say
+top-floorplan-check-bad: $(TOP_FLOORPLAN_CI)
+	mkdir -p $(TOP_FLOORPLAN_BAD)
+	! $(TOP_CHECK) --stage floorplan --odb $< --config tests/cases/hudson_dbc_bad_settings.mk \
+	  > $(TOP_FLOORPLAN_BAD)/settings.log
+	grep -q "FAIL layers: MAX_ROUTING_LAYER" $(TOP_FLOORPLAN_BAD)/settings.log
+	grep -q "FAIL utilization: PLACE_DENSITY" $(TOP_FLOORPLAN_BAD)/settings.log
+	$(ODB_PYTHON) tests/cases/hudson_dbc_bad_floorplan.py $< $(TOP_FLOORPLAN_BAD)/bad.odb
+	! $(TOP_CHECK) --stage floorplan --odb $(TOP_FLOORPLAN_BAD)/bad.odb --config flow/hudson_dbc/config.mk \
+	  > $(TOP_FLOORPLAN_BAD)/floorplan.log
+	grep -q "FAIL orientation: u_tile_a4 is R0" $(TOP_FLOORPLAN_BAD)/floorplan.log
+	grep -q "FAIL notch: 1 rows in the notch" $(TOP_FLOORPLAN_BAD)/floorplan.log
+	grep -q "FAIL notch: 1 instances in the notch" $(TOP_FLOORPLAN_BAD)/floorplan.log
+	grep -q "FAIL pins: .*smp_valid not on the north edge" $(TOP_FLOORPLAN_BAD)/floorplan.log
+	grep -q "^NOT CHECKED scan: the hub's scan chains 8 and 9" $(TOP_FLOORPLAN_BAD)/floorplan.log
+	@echo "Bad cases fail as expected"
+
+# Tile pin twins, channels and tile utilization: the tiles are fixed from the floorplan on
+top-floorplan-tiles-check: $(TOP_FLOORPLAN_CI) $(TILE_ODB)
+	$(ODB_PYTHON) scripts/check_top_placed.py --odb $< --tile-odb $(TILE_ODB)
+
+top-floorplan-tiles-check-bad: $(TOP_FLOORPLAN_CI) $(TILE_ODB)
+	mkdir -p $(TOP_FLOORPLAN_BAD)
+	$(ODB_PYTHON) tests/cases/hudson_dbc_bad_tiles.py $< $(TOP_FLOORPLAN_BAD)/tiles.odb
+	! $(ODB_PYTHON) scripts/check_top_placed.py --odb $(TOP_FLOORPLAN_BAD)/tiles.odb --tile-odb $(TILE_ODB) \
+	  > $(TOP_FLOORPLAN_BAD)/tiles.log
+	grep -q "FAIL twins: .*u_tile_a2" $(TOP_FLOORPLAN_BAD)/tiles.log
+	grep -q "FAIL channels: .*east of u_tile_a1" $(TOP_FLOORPLAN_BAD)/tiles.log
 	@echo "Bad case fails as expected"
 
 $(TOP_NETLIST): $(TOP_PLACED)
