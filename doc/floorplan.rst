@@ -490,7 +490,12 @@ them from another folder. CI places the top on the placed tile's abstract
 view at each corner.
 
 ``top-check`` holds the placed database and the settings to the rules of
-this page and prints ``FLOORPLAN PASS`` or ``FLOORPLAN FAIL``:
+this page and prints ``FLOORPLAN PASS`` or ``FLOORPLAN FAIL``.
+``top-floorplan-check``, which CI runs, holds the floorplan with its pins and
+sample output registers placed (``scripts/place_outputs.tcl``) to every rule
+but three, which it prints as ``NOT CHECKED`` (every instance placed, the
+utilization of the rows and the hub's scan chains 8 and 9), and prints
+``FLOORPLAN STAGE PASS`` or ``FLOORPLAN STAGE FAIL``:
 
 .. list-table::
    :header-rows: 1

@@ -67,8 +67,18 @@ console shows one line when a step starts and one when it ends, and the last
    * - ``top-vt``
      - ``top-synth``
      - SLVT share of the top
-   * - ``top-place``
+   * - ``top-floorplan``
      - ``top-synth``
+     - ``make top-floorplan``, then ``scripts/place_outputs.tcl``: the
+       floorplan with its pins and the sample output registers placed as
+       placement places them, without global placement
+       (``build/ci/top_floorplan.odb``)
+   * - ``top-floorplan-checks``
+     - ``top-floorplan``
+     - ``top-floorplan-check`` and the tiles' check on that database, and
+       their broken inputs
+   * - ``top-place``
+     - ``top-floorplan``
      - ``make top-place`` (only with ``CI_TOP_PLACE=1``)
    * - ``top-checks``
      - ``top-place``
@@ -77,8 +87,11 @@ console shows one line when a step starts and one when it ends, and the last
 
 The top's placement alone takes about 25 minutes on four threads, which is
 more than the 20 minutes that CI aims at, so ``make ci`` stops at the top's
-netlist. Run ``make ci CI_TOP_PLACE=1`` (about 35 minutes more) before you
-merge a change to the top's floorplan, pins, scan or the tile's size.
+floorplan and checks there every floorplan rule that needs no placement. Run
+``make ci CI_TOP_PLACE=1`` (about 35 minutes more) before you merge a change
+to the top's placement or scan: it adds the rules that need placement (every
+instance placed, utilization of the rows, the hub's scan chains) and the scan
+shift through the tiles.
 
 The tile flow stages, the signoff runs and the Verilator builds take their
 thread counts from ``TILE_CORES``, ``TOP_CORES``, ``SIGNOFF_CORES`` and four
@@ -154,6 +167,17 @@ with a header that names the check it must fail.
    * - ``top-check``
      - The top's floorplan and hub scan (``scripts/check_floorplan.py``)
      - ``top-check-bad``
+   * - ``top-floorplan-check``
+     - As ``top-check``, on the floorplan database of CI
+       (``--stage floorplan``): every rule but every instance placed, the
+       utilization of the rows and the hub's chains 8 and 9, which it
+       prints as ``NOT CHECKED``
+     - As ``top-check-bad``, without the cut of chain 8, which the
+       floorplan does not have yet
+   * - ``top-floorplan-tiles-check``
+     - As ``top-placed-check``, on the floorplan database of CI (the tiles
+       are fixed from the floorplan on)
+     - ``hudson_dbc_bad_tiles.py``
    * - ``flat-timing``
      - Routed netlists of both levels linked in ``sta``, the top's SPEF and
        the tile's SPEF read for each of the 16 instances: setup at SS, hold
