@@ -130,7 +130,9 @@ ci:
 	@echo "ci: all steps passed"
 
 ci-function: ci-mutants ci-coverage ci-xcheck
-ci-layout: ci-tile-checks ci-tile-bad ci-early-tile ci-early-bad ci-early-top ci-top-vt ci-top-floorplan-checks
+# The top's steps come first, so that the tile's abstract takes the first free job after tile-place:
+# the top's synthesis and floorplan are the longest chain beside the mutants
+ci-layout: ci-top-floorplan-checks ci-early-top ci-top-vt ci-tile-checks ci-tile-bad ci-early-tile ci-early-bad
 ci-top-layout: ci-top-checks
 
 # Benches first, then mutants
