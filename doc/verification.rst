@@ -297,6 +297,12 @@ and 93 of amplifier 2's table. The model shows that no 5-bit stage-3 code
 reads any of the four (they are among the 38 unread entries of finding S7
 of the design review), so no bench can see them, and they stay listed.
 
+With the top's floorplan steps, ``make ci`` passed from a clean build folder
+with an empty ``HOME`` (commit ``448aaef``, three jobs, beside another flow
+run) in 1,115 s: ``top-floorplan`` took 193 s and ``top-floorplan-checks``
+7 s, and the mutants (969 s, after the bench's 144 s) still ended last, 46 s
+after the floorplan checks.
+
 The top's layout steps (``CI_TOP_PLACE=1``) were not part of this run. The
 routed levels' checks (``flat-timing``, ``view-agreement``,
 ``top-clock-check``, ``scan-shift-final``) have been run only on the top
