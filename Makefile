@@ -13,7 +13,7 @@ include flow/handoff.mk
 SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help cases bench mutants coverage early check-floorplan check-faults ci signoff scan-shift-final vt-share-final clean \
+.PHONY: help cases bench mutants coverage early ci signoff scan-shift-final vt-share-final clean \
   tile-picture
 
 help:
@@ -25,7 +25,6 @@ help:
 	@echo "make top-place        top through placement on the tile's views (TOP_TILE_VIEWS)"
 	@echo "make top-floorplan-check  the top's floorplan rules before placement, as CI checks them"
 	@echo "make early            sign-off early checks of both levels"
-	@echo "make check-floorplan  floorplan and scan targets of both placed levels"
 	@echo "make ci               what continuous integration runs, through the top's floorplan and its checks"
 	@echo "make signoff          every level to GDS, sign-off and the own checks (hours, outside CI)"
 	@echo "make handoff          views of both levels for chip integration in build/handoff (TOP_FLOW_VARIANT=...)"

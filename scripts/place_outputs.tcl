@@ -1,17 +1,4 @@
-# CI database of the top's floorplan: 2_floorplan.odb with its pins and the sample output registers
-# placed, without global placement, so that the floorplan rules can be checked before placement.
-#
-# Run through the flow's run target with the top's configuration (see ci-top-floorplan in the
-# Makefile), which sets HUDSON_FLOW, PLACE_PINS_ARGS and the platform's IO_PLACER_H and IO_PLACER_V:
-#   HUDSON_CI_INPUT   the floorplan database (2_floorplan.odb)
-#   HUDSON_CI_OUTPUT  the database to write
-#
-# The flow's placement does the same two steps on its own database: io_placement (3_2) places the
-# pins with these arguments after the hub's scan stitching and a global placement without pins, and
-# flow/hudson_dbc/outputs.tcl, its PRE_GLOBAL_PLACE_TCL, then places the registers of the sample
-# ports and the reset synchronizers. Here the pins are placed with every standard cell still
-# unplaced, so their order within each constrained region may differ from the placed top's; the
-# regions, and so the edges that the floorplan check judges, are the same.
+# Top floorplan with its output registers
 
 foreach name {HUDSON_CI_INPUT HUDSON_CI_OUTPUT HUDSON_FLOW IO_PLACER_H IO_PLACER_V} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -22,7 +9,9 @@ foreach name {HUDSON_CI_INPUT HUDSON_CI_OUTPUT HUDSON_FLOW IO_PLACER_H IO_PLACER
 read_db $::env(HUDSON_CI_INPUT)
 set block [ord::get_db_block]
 
-# Pins, as the flow's io_placement places them
+# Place the pins as the flow's io_placement does. Here every standard cell is still unplaced, so a
+# pin may sit elsewhere in its region than in the placed top, but on the same edge, which is what
+# the floorplan check judges.
 set pin_args {}
 if {[info exists ::env(PLACE_PINS_ARGS)]} {
   set pin_args $::env(PLACE_PINS_ARGS)
@@ -36,7 +25,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "Pins placed: [llength [$block getBTerms]] ports, $unplaced without a pin"
 
-# Sample output registers and reset synchronizers, by the flow's own script
+# Place the sample output registers and reset synchronizers with the flow's own script
 source $::env(HUDSON_FLOW)/outputs.tcl
 
 write_db $::env(HUDSON_CI_OUTPUT)
