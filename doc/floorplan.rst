@@ -247,10 +247,12 @@ Pins
      - West edge below y_n
    * - ``clk_core``
      - M5
-     - 1 um from the notch's south edge, 1 um east of its corner
+     - 1 um east of the notch's corner, a 1 um pin that ends 0.5 um below
+       the notch's south edge (x = 267.808 um, y = 177.135 to 178.135 um)
    * - ``clk_reg``
      - M4
-     - 1 um from the notch's west edge, 1 um north of its corner
+     - 1 um north of the notch's corner, a 1 um pin that ends 0.5 um west
+       of the notch's west edge (x = 265.308 to 266.308 um, y = 179.635 um)
 
 The pin hook fails if any port is left without a place. Pins on an edge
 keep four tracks between them.
