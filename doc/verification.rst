@@ -85,18 +85,22 @@ console shows one line when a step starts and one when it ends, and the last
      - ``top-check``, ``top-check-bad``, the placed-top check and its broken
        input, scan shift of the top (only with ``CI_TOP_PLACE=1``)
 
-The top's placement alone takes about 25 minutes on four threads, which is
-more than the 20 minutes that CI aims at, so ``make ci`` stops at the top's
-floorplan and checks there every floorplan rule that needs no placement. Run
+The top's placement takes about 17 minutes and its checks 4 more, which
+would take CI past the 20 minutes that it aims at, so ``make ci`` stops at
+the top's floorplan and checks there every floorplan rule that needs no placement. Run
 ``make ci CI_TOP_PLACE=1`` (about 35 minutes more) before you merge a change
 to the top's placement or scan: it adds the rules that need placement (every
 instance placed, utilization of the rows, the hub's scan chains) and the scan
 shift through the tiles.
 
-The tile flow stages, the signoff runs and the Verilator builds take their
-thread counts from ``TILE_CORES``, ``TOP_CORES``, ``SIGNOFF_CORES`` and four
-Verilator jobs. On a small machine, give ``make ci`` lower values of these and
-of ``CI_JOBS``.
+The thread counts are fixed in the committed files: 6 for every stage of
+the tile's flow (``TILE_CORES``), 12 for every stage of the top's
+(``TOP_CORES``), detailed routing included, 6 jobs for each sign-off run in
+CI (``SIGNOFF_CORES``), 2 threads for the flat timing checks and four
+Verilator jobs. Detailed routing repeats exactly only at a fixed count, so
+a run at another count gives other wires. ``make signoff`` gives the
+tile's sign-off 3 jobs beside the top's flow and the top's 11 beside the
+own checks.
 
 
 Project checks
