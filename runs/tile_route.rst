@@ -76,7 +76,13 @@ extraction +8.0 ps. Utilization is 59.7% at
 placement, at the 60% of the specification, and 68.4% after the tree and repair buffers.
 
 .. image:: tile_route_s96.png
-   :width: 400
+   :width: 560
+
+The picture is drawn from the routed database of run ``tile-s96-r15`` with ``make
+tile-picture``, each cell coloured by the unit of its registers. Data flows from the codes
+on the south edge through amplifier 2's inverse and its table in the west, then amplifier
+1's table and inverse, to the recombination under the samples on the north edge. The
+correlators and the chain node lie in the south-east, next to the dither history.
 
 
 Whole sign-off run
