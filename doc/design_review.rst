@@ -33,9 +33,9 @@ Review of the plan
      - High
      - Every register on both clocks is balanced to the mean arrival at
        the tile flip-flops. The budget table includes clock-to-output.
-     - Routed top, run top-s96-p24, flat with extracted parasitics at
-       SS: the hub's ``clk_core`` and ``clk_reg`` flops 11.0 ps after
-       and 5.3 ps before the tile flops' mean of 401.1 ps, after the
+     - Routed top, run top-s96-r15, flat with extracted parasitics at
+       SS: the hub's ``clk_core`` and ``clk_reg`` flops 11.6 ps after
+       and 4.4 ps before the tile flops' mean of 400.8 ps, after the
        clock was balanced again on the global-route wires. Port and link
        timing passes in sign-off at SS, TT and FF, and flat timing
        passes in both modes
@@ -122,8 +122,8 @@ Review of the plan
      - Output registers placed next to their pins on run top-s96, and
        clocked from a tree of their own, which the balance at global
        routing moves to the clock's midway mean and the routed repair
-       moves again by flavor swaps. On run top-s96-p24 sign-off's port
-       skew of ``clk_core`` is 11.7 ps at SS (47.1 ps allowed), and the
+       moves again by flavor swaps. On run top-s96-r15 sign-off's port
+       skew of ``clk_core`` is 11.8 ps at SS (47.1 ps allowed), and the
        sample outputs pass their budget at every corner
    * - Not changed
      - Setting ``SEGMENTS`` to come nearest 24,000 cells per tile was

@@ -435,7 +435,7 @@ Results at placement
 ====================
 
 The placed top at 96 segments, on the routed tile's views (run
-``top-s96-r14``, whose placement the signed-off top keeps), gives:
+``top-s96-r15``, the signed-off top), gives:
 
 .. list-table::
    :header-rows: 1

@@ -17,4 +17,6 @@ the tables of their 32 residue amplifiers up to date.
 - `Reference model <model.rst>`_
 - `Verification and own checks <verification.rst>`_
 - `Integration notes <integration.rst>`_
+- `Hand-off report <handoff.rst>`_
+- `Release notes <release.rst>`_
 - `Design review <design_review.rst>`_

@@ -307,8 +307,12 @@ run) in 1,115 s: ``top-floorplan`` took 193 s and ``top-floorplan-checks``
 7 s, and the mutants (969 s, after the bench's 144 s) still ended last, 46 s
 after the floorplan checks.
 
-The top's layout steps (``CI_TOP_PLACE=1``) were not part of this run. The
-routed levels' checks (``flat-timing``, ``view-agreement``,
-``top-clock-check``, ``scan-shift-final``) have been run only on the top
-after its clock tree, with estimated parasitics, and not yet on a routed
-top.
+The routed levels' checks ran in the run of record, one uninterrupted
+``make signoff`` from a fresh clone of commit ``bb5c078`` (runs
+``tile-s96-r15`` and ``top-s96-r15``). Every one passed: flat timing in
+both modes (setup +21.65 ps at SS, hold +3.64 ps at FF in func and +3.85 ps
+in shift), the view agreement (7.50 ps at most against 10 ps), the top clock
+check at SS and TT, the scan shift through all ten chains (12,343 bits, no
+error), the reset simulations and the SLVT share. ``make ci`` was last run
+through ``.ci/run`` on a fresh clone of commit ``aa0f11d`` with an empty
+``HOME`` and passed in 19 minutes.

@@ -61,6 +61,10 @@ top-s96-r14      top    06a6c75    final       +32.1      0         +2.7       0
 top-s96-r14      top    06a6c75    sign-off    --         --        --         0         --     8,109.0      top_route
 top-s96-p25      top    d5e2f27    final       +32.1      0         +2.7       0         0      8,109.0      top_route
 top-s96-p25      top    d5e2f27    sign-off    +35.9      0         +3.8       0         0      8,109.0      top_route
+tile-s96-r15     tile   bb5c078    sign-off    +7.7       0         +5.7       0         0      3,839.7      record
+top-s96-r15      top    bb5c078    global rt   -32.8      -32.8     +6.6       0         --     --           record
+top-s96-r15      top    bb5c078    final       +31.8      0         +2.3       0         0      8,109.0      record
+top-s96-r15      top    bb5c078    sign-off    +35.4      0         +3.6       0         0      8,109.0      record
 top-s96-h1       top    --         placement   +42.9      0         -22.1      --        --     --           top_size
 top-s96-h1       top    --         global rt   +17.1      0         +5.1       0         --     --           top_size
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========

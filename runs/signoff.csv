@@ -20,11 +20,11 @@ hudson_dbc,core_area_um2,188880
 hudson_dbc,die_area_um2,190800
 hudson_dbc,excepted_endpoints,5770
 hudson_dbc,exceptions,8
-hudson_dbc,hold_slack_ns,0.003776
+hudson_dbc,hold_slack_ns,0.003642
 hudson_dbc,max_delays_ns,12.8235
 hudson_dbc,period_ns,0.941175
-hudson_dbc,power_mw,198.523
-hudson_dbc,setup_slack_ns,0.035927
+hudson_dbc,power_mw,198.536
+hudson_dbc,setup_slack_ns,0.035444
 hudson_dbc,synth_cells,39699
 hudson_dbc,timed_endpoints,41884
-hudson_dbc,wire_length_um,492168
+hudson_dbc,wire_length_um,492106

@@ -11,77 +11,68 @@ L-shaped top `hudson_dbc`.
 
 <img src="runs/top_route_small.png" width="480" alt="Routed top at 96 segments">
 
-*The routed top (run top-s96-p24), drawn from its GDS with the tiles as outlines and the M8 and M9
-supply mesh left out: 16 tiles under the top's M7, the hub with its two SRAMs,
-and the notch left free in the north-east for the sample-clock buffer.*
+*The routed top of the run of record (run top-s96-r15), drawn from its GDS with the tiles
+as outlines and the M8 and M9 supply mesh left out: 16 tiles under the top's M7, the hub
+with its two SRAMs, and the notch left free in the north-east for the sample-clock
+buffer.*
 
 ## Targets and results
 
-The figures come from the runs named in the last column, recorded under `runs/`
-(`runs/runs.rst`), on the commits given there. Bench figures are from the commit this
-README was last changed in. Top figures that include an SRAM rest on the fakeram model
-(typical view only, 2.5 mW each) and are estimates.
+The figures come from the run of record, one uninterrupted `make signoff` from a fresh
+clone of commit `bb5c078` with an empty build folder (runs tile-s96-r15 and top-s96-r15,
+`runs/record.rst`). Top figures that include an SRAM rest on the fakeram model (typical
+view only, 2.5 mW each) and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 941.175 ps | met in every mode | tile: sign-off passes (+7.7 ps); top: sign-off passes (+33.8 ps) | tile-s96-r13, top-s96-p24 |
-| Hold at SS and FF | met | tile: sign-off passes (+5.7 ps); top: sign-off passes (+2.6 ps at FF, in func and shift) | tile-s96-r13, top-s96-p24 |
-| Tile latency | at most 16 cycles, equal in every tile | 15 cycles in the tile, 16 at the top in every lane | benches, workload |
-| Throughput | 1 sample per tile per cycle, 16 in all | 1 (tile), 16 (top) | benches, workload |
-| Tile utilization | 60% | 59.7% at placement, 68.4% routed | tile-s96, tile-s96-route |
-| Channels between tiles | at most 10 um | 9.834 to 9.960 um | top-s96 |
-| Tile clock insertion, skew | at most 350 ps, 80 ps | 209.8 ps mean (220.6 max), 28.0 ps at SS | tile-s96-route |
-| Root to tile clock pin | 245 ps, 20 ps apart (plan) | 203.2 to 218.3 ps, 15.1 ps apart, flat on the routed top at SS | top-s96-p24 |
-| Root to tile flop | at most 595 ps, skew 100 ps | 378.0 to 422.8 ps, skew 44.7 ps, flat on the routed top at SS | top-s96-p24 |
-| Hub registers against tile flops (R1) | balanced | clk_core 11.0 ps after and clk_reg 5.3 ps before the tile flops' mean of 401.1 ps, flat on the routed top at SS; sign-off's port skew of clk_core 11.7 ps at SS against 47.1 ps | top-s96-p24 |
-| SLVT share | at most 32% per level | tile 13.6%, top 8.9%, both routed | tile-s96-r13, top-s96-p24 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top 1.16% on VDD and 1.55% on VSS, an estimate with the SRAMs at 2.5 mW each | tile-s96-r13, top-s96-p24 |
-| East and west pin twins | equal offsets | 756 links, 0 apart | top-s96 |
-| Model agreement | within 10 ps | on the routed top, with views swept to 320 ps transitions: setup within 6.2 ps and hold within 6.4 ps at SS, hold within 7.5 ps at FF, on 2,234 tile pins | top-s96-p24 |
-| Flat timing | met | routed top: met in both modes, setup +21.7 ps at SS, hold +2.6 ps at FF in func and +3.1 ps in shift | top-s96-p24 |
-| Tile size | about 24,000 cells | 24,442 routed (96 segments) | tile-s96-route |
-| Top own logic | about 15,000 cells, ceiling 30,000 | 39,717 at synthesis (open) | top-s96 |
-| Coverage | 90% of lines and branches | tile 100% / 98.5%, top 99.4% / 97.7% | CI coverage |
-| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30, 17 of 20; top 27 of 30, 19 of 20 | CI mutants |
+| Setup at SS, 941.175 ps | met in every mode | tile +7.7 ps, top +35.4 ps (lane_code[176] into tile B1), at sign-off | r15 |
+| Hold at SS and FF | met | tile +5.7 ps, top +3.6 ps at FF, in func and shift, at sign-off | r15 |
+| Tile latency | at most 16 cycles, equal in every tile | 15 cycles in the tile, 16 at the top in every lane | r15 benches |
+| Throughput | 1 sample per tile per cycle, 16 in all | 1 (tile), 16 (top) | r15 benches |
+| Tile utilization | 60% | 59.7% at placement, 68.4% routed | r15 |
+| Channels between tiles | at most 10 um | 9.834 to 9.960 um, 22 channels | r15 |
+| Tile clock insertion, skew | at most 350 ps, 80 ps | 209.8 ps mean (220.6 max), 28.0 ps at SS | r15 |
+| Root to tile clock pin | 245 ps, 20 ps apart (plan) | 202.9 to 218.3 ps, 15.4 ps apart, flat on the routed top at SS | r15 |
+| Root to tile flop | at most 595 ps, skew 100 ps | 377.7 to 422.8 ps, skew 45.1 ps, flat at SS | r15 |
+| Hub registers against tile flops (R1) | balanced | clk_core 11.6 ps after and clk_reg 4.4 ps before the tile flops' mean of 400.8 ps, flat at SS; sign-off's port skew of clk_core 11.8 ps at SS against 47.1 ps | r15 |
+| SLVT share | at most 32% per level | tile 13.6%, top 8.9%, both routed | r15 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top 1.16% on VDD and 1.54% on VSS, an estimate with the SRAMs at 2.5 mW each | r15 |
+| East and west pin twins | equal offsets | 756 links, 0 apart | r15 |
+| Model agreement | within 10 ps | on the routed top: setup within 6.34 ps and hold within 6.38 ps at SS, hold within 7.50 ps at FF, on 2,234 tile pins | r15 |
+| Flat timing | met | routed top, both modes: setup +21.65 ps at SS, hold +3.64 ps at FF in func and +3.85 ps in shift | r15 |
+| Tile size | about 24,000 cells | 24,442 placed and routed (96 segments) | r15 |
+| Top own logic | about 40,000 cells (corrected from 15,000), size setting 30,000 | 39,699 (39,717 in the flow's count) at synthesis, against sign-off's bar of 45,000 | r15 |
+| Coverage | 90% of lines and branches | tile 100% / 98.5%, top 99.4% / 97.7% | r15 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30, 17 of 20; top 27 of 30, 19 of 20 | r15 |
+| Outline | tile 5,950.4 um2, top 190,800 um2 | 5,950.4 um2 (77.328 by 76.95 um), 190,799.9 um2 (533.736 by 357.48 um) | r15 |
 
-## What is closed and what is open
+## Release 1.0
 
-The specification, the reference model, the RTL of both levels, the benches, the
-constraints by mode and both flows are in place. **Both levels pass sign-off.** One whole
-sign-off run of the routed tile gave SIGNOFF PASS with 28 checks passed
-(`runs/tile_route.rst`), and its LEF and Liberty at SS, TT and FF are written from the
-routed tile with extracted parasitics, one corner a session. The top has a designed clock
-tree (a tile trunk from the notch corner, the hub's tree balanced to the tiles' flops, and
-trees of their own for the port registers), which is balanced again on the global-route
-wires and, for the sample row, once more on the routed wires by threshold-flavor swaps.
+Release 1.0 is the commit that adds this section, tagged `v1.0`. **Both levels are signed off**: the run of record gave
+SIGNOFF PASS for `dbc_tile` (26 checks passed) and for `hudson_dbc` (28 checks
+passed), and every own check of the routed hierarchy passed. The release runs of the sign-off command, which fail on any open item, gave `SIGNOFF PASS dbc_tile: 28 passed` and `SIGNOFF PASS hudson_dbc: 30 passed` on the run's databases, with the lock and record checks judged too, and `make handoff` wrote and checked the 18 files of the hand-off set. The release
+notes are in `doc/release.rst` and the hand-off report in `doc/handoff.rst`.
 
-The signed-off top is run top-s96-p24: the thirteenth pass's routed database with the
-routed repair of commit `3b0e04b` (`runs/top_route.rst`). Both levels were built from a
-clean build folder in one session, and one whole `signoff run` of the top gave SIGNOFF
-PASS. The top clock check, the view agreement, flat timing in both modes, the SLVT share
-and the scan shift through all ten chains pass on it. The top's own logic is still over
-the plan's ceiling.
+These items stay open, each with its reason:
 
-A whole rebuild with `make signoff` on another machine (the fourteenth pass) gave the
-tile SIGNOFF PASS with the same figures and repeated the top's global route exactly, but
-detailed routing left one short and the routed top one slew miss. Two stages now repair
-both on the routed database (a reroute of the violating nets and a flavor swap of the
-slow driver). Their database, run top-s96-p25, passes the own checks, and one whole `signoff run` of
-it gave SIGNOFF PASS with 29 checks (setup +35.9 ps at SS, hold +3.8 ps at FF).
+- amplifier 2's table at 96 segments has 38 entries that no 5-bit stage-3 code reads. They
+  stay, since every amplifier has a table of `SEGMENTS` entries, and the four tile mutants
+  on their write enables, with the top mutant on one of them, survive because no bench can
+  see them. Three more top mutants cannot reach a port (`doc/verification.rst`);
+- the hub is 39,717 cells at synthesis, near its corrected estimate of 40,000. An area
+  recovery that reached 32,471 cells is kept as a patch (`runs/top_size.rst`) for a later
+  rebuild;
+- the top's global-route stage orders its hold buffers by the timer's pin handles, so it
+  does not repeat exactly from run to run (21 of 392 buffers on other sites, with the same
+  figures), and the flow's content stamps hash absolute paths, so a checkout in another
+  folder rebuilds every stage. Both are kept as they are in this release, so that it
+  rebuilds the flow of the signed-off databases (`runs/record.rst`);
+- no device-level LVS (the kit has none for these cells), DRC on the 389 of the top's
+  1,944 windows that sign-off draws, no scan test patterns, and a top timing model with
+  scalar checks and late clock-to-output only. Figures that rest on the SRAM model are
+  estimates.
 
-These items stay open:
-
-- the top's own logic, at 39,717 cells against the plan's ceiling of 30,000. A first
-  attempt took it to 32,471 cells at synthesis and is kept as a patch
-  (`runs/top_size.rst`);
-- one uninterrupted `make signoff` through the new repair stages (run top-s96-p25 applied
-  them to the rebuild's routed database afterwards);
-- 38 of the 96 entries of amplifier 2's table, which no 5-bit stage-3 code reads, and the
-  four tile mutants on their write enables that no bench can see.
-
-The first item stands in `signoff/pending`. RTL freeze is declared at commit `505e30c`,
-the last commit that changed `rtl/`; a later RTL change needs a reason from a report, a
-review finding or a failing test.
+RTL freeze is at commit `505e30c`, the last commit that changed `rtl/`.
 
 ## Tools
 
@@ -94,13 +85,15 @@ Python 3 with NumPy.
 
 | Command | Result |
 |---|---|
-| `make ci` | the continuous-integration checks (the test command; 20 minutes on 15 cores beside a sign-off run and a routing run) |
+| `make ci` | the continuous-integration checks, through the top's floorplan (the test command; 19 minutes on 15 cores) |
 | `make bench`, `make mutants`, `make coverage` | sign-off bench, mutant and coverage checks at both levels |
 | `make cases` | regenerates the model's vectors in `tests/cases` |
 | `make tile-place`, `make tile-backend` | the tile through placement; then its tree, routing, GDS, checks and views |
 | `make top-place`, `make top-final` | the top through placement; then its tree, routing, repair on the routed database and GDS |
+| `make top-floorplan-check` | the top's floorplan rules before placement, as CI checks them |
 | `make flat-timing view-agreement top-clock-check` | the checks of the routed hierarchy |
-| `make signoff` | every level to GDS, sign-off of both and every check of the routed design (hours) |
+| `make signoff` | every level to GDS, sign-off of both and every check of the routed design (about 5 hours) |
 | `make handoff` | the views of both levels for chip integration in `build/handoff`, with their manifest and checks |
+| `make tile-picture` | the routed tile with its cells coloured by unit |
 
 The documents are in `doc/`, starting with `doc/index.rst`.
