@@ -225,9 +225,9 @@ Then each cycle gives one entry and advances every register at once::
    D_i <- D_i + floor(D_(i+1) / 2^(f(i+1) - f(i)) + 1/2)      (i = 0 .. 4)
 
 For K = 0 the engine gives the nominal entries exactly, round(k * 65536 /
-SEGMENTS) - 32768. For any K it stays within 0.52 LSB of 32768 *
-T(y\ :sub:`k`) before rounding at 32 and 64 segments and within 0.6 LSB at
-96, so every entry is within 1 LSB of sat16(round(32768 *
+SEGMENTS) - 32768. For any K it stays within 0.59 LSB of 32768 *
+T(y\ :sub:`k`) before rounding at 32, 64 and 96 segments, worst at entry 0,
+so every entry is within 1 LSB of sat16(round(32768 *
 T(y\ :sub:`k`))). The registers hold 198 flip-flops per channel.
 
 

@@ -80,7 +80,8 @@ Top-level ports
      - 1
      - ``clk_core``
      - High on every cycle from the first multiblock boundary after the core
-       is ready until the next core reset
+       is ready (a boundary in the ready cycle itself is not used) until the
+       next core reset
    * - ``smp_mblk``
      - out
      - 1
@@ -160,7 +161,9 @@ SYSREF edge that lands on the current phase (the counter would have been 0
 in cycle t + 2 anyway) changes nothing. Any other edge re-phases the
 counter, which shortens the multiblock in progress, and adds one to the
 REALIGN counter. Only rising edges count, so a level held high for several
-cycles acts once.
+cycles acts once. The SYSREF capture flip-flops are not reset, so an edge
+while the hub is in reset has no effect, and a level held high through the
+release is not an edge.
 
 Windows
 -------
@@ -228,7 +231,8 @@ tiles, so every tile leaves reset in the same cycle.
        reached tile 7.
    * - next boundary
      - ``smp_valid`` and ``smp_mblk`` rise together at the first multiblock
-       boundary after the core is ready.
+       boundary after the core is ready (a boundary in the ready cycle
+       itself is not used).
 
 With the estimator as built and ``SEGMENTS`` = 96, and no SYSREF, the
 estimator asks in cycle 20, its load request falls in cycle 1866, the core
@@ -254,9 +258,10 @@ The AXI4-Lite slave serves one transaction at a time. It waits until both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and then raises
 ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. It raises
 ``s_axi_arready`` for one cycle when ``s_axi_arvalid`` is high. When a read
-and a write are both waiting, they take turns, starting with the write
-after reset. The response (``s_axi_bvalid`` or ``s_axi_rvalid``) is held
-until you accept it. The next transaction is accepted only after that.
+and a write are both waiting, the port takes the kind that it did not serve
+last, or the write if it has served nothing since reset. The response
+(``s_axi_bvalid`` or ``s_axi_rvalid``) is held until you accept it. The
+next transaction is accepted only after that.
 While the register domain is in reset, every ready and valid output is low.
 
 Registers in the register domain answer in about 6 ``clk_core`` cycles from
@@ -283,7 +288,7 @@ effect in these cases:
 - The address is a core-side register while the core is in reset or not yet
   ready. A core-side access that is waiting when the core enters reset also
   ends with SLVERR.
-- A write to WINDOW gives a value outside 12 to 24.
+- A write that gives WINDOW[4:0] a value outside 12 to 24.
 - A WEIGHT address with weight index 7.
 - A table-window address whose entry index is ``SEGMENTS`` or more.
 - A write to GINV or CUBIC with ``wstrb`` other than 4'hF, or while the
@@ -326,7 +331,7 @@ B7. Amplifier index j is 2 * t + (amplifier - 1), so j = 0 is A0 amplifier
      - STATUS
      - reg
      - RO
-     - 0x0000_0000
+     - 0x0000_0002
      - Core state, see below. Readable at any time.
    * - 0x000C
      - DROPPED
@@ -344,9 +349,9 @@ B7. Amplifier index j is 2 * t + (amplifier - 1), so j = 0 is A0 amplifier
      - CONFIG
      - reg
      - RO
-     - 0x0100_0440
+     - 0x0100_0860
      - [31:16] ``MBLK_CYCLES``, [15:8] ``ENTRIES_PER_WORD``, [7:0]
-       ``SEGMENTS`` (value shown for 64 segments)
+       ``SEGMENTS`` (value shown for 96 segments)
    * - 0x0020
      - CONTROL
      - core
@@ -358,7 +363,8 @@ B7. Amplifier index j is 2 * t + (amplifier - 1), so j = 0 is A0 amplifier
      - core
      - RW
      - 0x0000_000C
-     - [4:0] log2 of the window length in cycles, 12 to 24
+     - [4:0] log2 of the window length in cycles, 12 to 24. [31:5] ignored,
+       read as 0.
    * - 0x1000 + 0x20 t + 4 i
      - WEIGHT[t][i]
      - core
@@ -378,7 +384,7 @@ B7. Amplifier index j is 2 * t + (amplifier - 1), so j = 0 is A0 amplifier
      - RW
      - 0x0000_0001
      - [2:0] delay1 - 1, [5:3] delay2 - 1 (reset value gives delay1 = 2
-       and delay2 = 1)
+       and delay2 = 1). [31:6] ignored, read as 0.
    * - 0x1400 + 4 j
      - GINV[j]
      - estimator
@@ -407,9 +413,10 @@ B7. Amplifier index j is 2 * t + (amplifier - 1), so j = 0 is A0 amplifier
 
 Registers of the register domain (reg) are answered by the AXI port
 itself. STATUS, DROPPED and REALIGN show core-domain flip-flops directly,
-so they read 0 while the core is in reset. Core registers (core), the
-estimator registers and the table windows are reached through the transfer
-to ``clk_core`` described in `Crossing to the core clock`_.
+so while the core is in reset STATUS reads 0x0000_0002 (EST_BUSY set) and
+DROPPED and REALIGN read 0. Core registers (core), the estimator registers
+and the table windows are reached through the transfer to ``clk_core``
+described in `Crossing to the core clock`_.
 
 STATUS
 ------
@@ -496,8 +503,8 @@ raises values below 16384 to 16384. A CUBIC write takes the 32-bit signed
 value and saturates it to 20 bits, so CUBIC reads between 0xFFF8_0000
 (K = -0.25) and 0x0007_FFFF (K just below 0.25). A written value is the starting point of
 the next accepted window's update, and the tiles receive the result with
-that window's rebuild. A software load sends the GINV values held at that
-time.
+that window's rebuild. Each inverse-gain word of a software load carries
+the GINV value held two cycles before that word is on tile 0's ``dn_in``.
 
 Table windows
 -------------
@@ -553,7 +560,9 @@ kinds of load use the chains, one at a time.
        settings load
      - CONTROL.LOAD
 
-A software load sends 1,633 words per channel at 96 segments and takes
+The words of a software load follow one another in consecutive cycles,
+apart from the cycles that AXI accesses to that channel's SRAM add. A
+software load sends 1,633 words per channel at 96 segments and takes
 about 1,650 cycles when nothing else uses the SRAM. Register accesses to the
 SRAM take precedence over the loader's reads and add a few cycles each.
 
@@ -604,8 +613,8 @@ A reset of either domain alone is safe for these reasons.
   fourth ``clk_core`` edge after the pin falls. An AXI access that is
   waiting for the core completes with SLVERR. New core-side accesses complete with SLVERR
   until the core is ready again. Register-domain registers are not
-  affected. STATUS, DROPPED and REALIGN read 0 while their core flip-flops
-  are reset.
+  affected. While their core flip-flops are reset, STATUS reads 0x0000_0002
+  and DROPPED and REALIGN read 0.
 
 Each signal that crosses is driven by a flip-flop, and each reset acts only
 on clock edges, so no crossing signal changes between edges.
@@ -628,7 +637,7 @@ Effect of each reset
      - Unchanged (constants)
      - Unchanged (constants)
    * - STATUS, DROPPED, REALIGN
-     - Cleared
+     - Reset values (0x0000_0002, 0, 0)
      - Unchanged
    * - CONTROL, WINDOW, WEIGHT, SEED, DELAY
      - Reset values. A queued software load is cancelled.
@@ -890,10 +899,10 @@ Software load and rebuild
 The chains carry one load at a time. A software load requested during a
 rebuild starts when the rebuild's load has ended. A rebuild that the
 estimator requests during a software load waits until the software load
-has ended. If both are requested in the same cycle, the rebuild goes
-first. If the wait leaves the estimator busy when the next window ends,
-that window is counted in DROPPED and not used. Each load alone fits inside
-the shortest window.
+has ended. Whenever a rebuild and a software load both wait for the
+chains, the rebuild goes first. If the wait leaves the estimator busy when
+the next window ends, that window is counted in DROPPED and not used. Each
+load alone fits inside the shortest window.
 
 A write of CONTROL.LOAD while a software load runs queues one more load. A
 write while a load is already queued has no further effect.

@@ -145,7 +145,7 @@ first cycle with ``rst_core_n`` high.
        start-up above again from record r + n
 
 The figures for the item schedule, the settings start and the rebuild
-(61, 16, 4 and 754) are those of the current RTL at ``SEGMENTS`` = 64.
+(61, 16, 4 and 754) do not depend on ``SEGMENTS``.
 
 
 Vector files
@@ -249,7 +249,7 @@ Each top case has a second file ``top_*_tables.hex``. Its header is
 (1 + 64 + 16 * ``SEGMENTS`` + 256). For every window whose result reaches
 the tiles it holds the record of the window's strobe at tile 0, the 32 ginv
 values, the 32 K register values, the SRAM words of channel A and then B
-(each 64-bit word as two 32-bit words, low half first) and the 128 upstream
+(each SRAM word as 32-bit words, the lowest first) and the 128 upstream
 words of each channel. A comment line gives the record in which the
 window's table load ends.
 

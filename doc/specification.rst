@@ -118,7 +118,7 @@ The constants are in the package ``dbc_pkg``:
    * - Constant
      - Value
    * - ``SEGMENTS``
-     - 64 table entries per amplifier (see `Sizing`_)
+     - 96 table entries per amplifier (see `Sizing`_)
    * - ``DITHER_A1``, ``DITHER_A2``
      - 1536 and 3072, in inverse-output units
    * - ``W3[4:0]``
@@ -592,7 +592,7 @@ follows.
 4. ``jesd_sysref`` is synchronous to ``clk_core``, is captured by one
    flip-flop and has the input budget of the lane codes (see
    `Timing budgets across the tile boundary`_).
-5. An AXI write to an SRAM window reads the 64-bit word, changes the entries
+5. An AXI write to an SRAM window reads the SRAM word, changes the entries
    that the write carries and writes the word back, atomically. An
    estimator write to the same SRAM that arrives meanwhile waits in a
    one-word buffer and is written after the write-back, so the estimator's
