@@ -133,11 +133,10 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en test_mode}]
 # Asynchronous resets
 set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
 set_input_delay {*}$reg_edge 0.0 [get_ports rst_reg_n]
-# Bound the core reset to one core period: it is asynchronous and passes the core reset synchronizer first.
+# Bound each reset pin to one period of its clock. The pin has no phase relation to the clock, so its
+# input delay means nothing, and the bound makes every flop that it reaches see an edge within one cycle:
+# the synchronizer in functional mode, and the logic behind it in shift mode, where test_mode bypasses it.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
-# Drop the hold check on the core reset, which has no phase relation to the clock.
-set_false_path -hold -from [get_ports rst_core_n]
-# Bound the register reset to one register period: it is asynchronous and passes the register reset synchronizer first.
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports rst_reg_n]
-# Drop the hold check on the register reset, which has no phase relation to the clock.
-set_false_path -hold -from [get_ports rst_reg_n]
+# Drop the hold check from each reset pin, which has no phase relation to the clock.
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

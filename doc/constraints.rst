@@ -177,8 +177,11 @@ Exceptions
    * - ``set_max_delay`` (one period of the reset's own clock,
        ``-ignore_clock_latency``) from ``rst_core_n`` and ``rst_reg_n``
      - top, both
-     - The resets are asynchronous inputs. Each passes its synchronizer,
-       so only the wire to the first stage is bounded.
+     - The resets are asynchronous inputs, so their input delay has no
+       meaning. The bound makes every flop that a reset pin reaches see its
+       edge within one cycle: the synchronizer's flops in ``func``, and the
+       logic behind the synchronizer in ``shift``, where ``test_mode``
+       bypasses it.
    * - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_reg_n``
      - top, both
      - An asynchronous input has no phase relation to the clock.

@@ -84,66 +84,102 @@ module dbc_axi_regs
   assign local_hit = unaligned || (xfer_address[15:5] == 11'd0);
 
   // Serve one transaction at a time, reads and writes taking turns
-  always_ff @(posedge clk_reg) begin
+  port_state_t state_next;
+  logic awready_next;
+  logic wready_next;
+  logic arready_next;
+  logic bvalid_next;
+  logic rvalid_next;
+
+  always_comb begin
+    state_next = state;
+    awready_next = s_axi_awready;
+    wready_next = s_axi_wready;
+    arready_next = s_axi_arready;
+    bvalid_next = s_axi_bvalid;
+    rvalid_next = s_axi_rvalid;
+    case (state)
+      PORT_IDLE: begin
+        if (s_axi_awvalid && s_axi_wvalid && !(s_axi_arvalid && read_turn)) begin
+          awready_next = 1'b1;
+          wready_next = 1'b1;
+          state_next = PORT_ACCEPT_WRITE;
+        end else if (s_axi_arvalid) begin
+          arready_next = 1'b1;
+          state_next = PORT_ACCEPT_READ;
+        end
+      end
+      PORT_ACCEPT_WRITE: begin
+        awready_next = 1'b0;
+        wready_next = 1'b0;
+        state_next = PORT_DISPATCH;
+      end
+      PORT_ACCEPT_READ: begin
+        arready_next = 1'b0;
+        state_next = PORT_DISPATCH;
+      end
+      PORT_DISPATCH: begin
+        if (local_hit || !core_ready) begin
+          bvalid_next = xfer_write;
+          rvalid_next = !xfer_write;
+          state_next = PORT_RESPOND;
+        end else if (!xfer_busy) begin
+          state_next = PORT_WAIT_CORE;
+        end
+      end
+      PORT_WAIT_CORE: begin
+        if (xfer_ack || !core_ready) begin
+          bvalid_next = xfer_write;
+          rvalid_next = !xfer_write;
+          state_next = PORT_RESPOND;
+        end
+      end
+      PORT_RESPOND: begin
+        if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
+          bvalid_next = 1'b0;
+          rvalid_next = 1'b0;
+          state_next = PORT_IDLE;
+        end
+      end
+      default: state_next = PORT_IDLE;
+    endcase
+  end
+
+  // Clear the readies and valids as soon as the reset asserts. The state, the turn and the request to
+  // the core keep a synchronous reset, so the crossing to clk_core changes only on clock edges.
+  always_ff @(posedge clk_reg or negedge rst_n) begin
     if (!rst_n) begin
-      state <= PORT_IDLE;
-      read_turn <= 1'b0;
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
+    end else begin
+      s_axi_awready <= awready_next;
+      s_axi_wready <= wready_next;
+      s_axi_arready <= arready_next;
+      s_axi_bvalid <= bvalid_next;
+      s_axi_rvalid <= rvalid_next;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (!rst_n) begin
+      state <= PORT_IDLE;
+      read_turn <= 1'b0;
       xfer_request <= 1'b0;
     end else begin
-      case (state)
-        PORT_IDLE: begin
-          if (s_axi_awvalid && s_axi_wvalid && !(s_axi_arvalid && read_turn)) begin
-            s_axi_awready <= 1'b1;
-            s_axi_wready <= 1'b1;
-            state <= PORT_ACCEPT_WRITE;
-          end else if (s_axi_arvalid) begin
-            s_axi_arready <= 1'b1;
-            state <= PORT_ACCEPT_READ;
-          end
-        end
-        PORT_ACCEPT_WRITE: begin
-          s_axi_awready <= 1'b0;
-          s_axi_wready <= 1'b0;
-          read_turn <= 1'b1;
-          state <= PORT_DISPATCH;
-        end
-        PORT_ACCEPT_READ: begin
-          s_axi_arready <= 1'b0;
-          read_turn <= 1'b0;
-          state <= PORT_DISPATCH;
-        end
-        PORT_DISPATCH: begin
-          if (local_hit || !core_ready) begin
-            s_axi_bvalid <= xfer_write;
-            s_axi_rvalid <= !xfer_write;
-            state <= PORT_RESPOND;
-          end else if (!xfer_busy) begin
-            xfer_request <= 1'b1;
-            state <= PORT_WAIT_CORE;
-          end
-        end
-        PORT_WAIT_CORE: begin
-          if (xfer_ack || !core_ready) begin
-            xfer_request <= 1'b0;
-            s_axi_bvalid <= xfer_write;
-            s_axi_rvalid <= !xfer_write;
-            state <= PORT_RESPOND;
-          end
-        end
-        PORT_RESPOND: begin
-          if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
-            state <= PORT_IDLE;
-          end
-        end
-        default: state <= PORT_IDLE;
-      endcase
+      state <= state_next;
+      if (state == PORT_ACCEPT_WRITE) begin
+        read_turn <= 1'b1;
+      end else if (state == PORT_ACCEPT_READ) begin
+        read_turn <= 1'b0;
+      end
+      if (state == PORT_DISPATCH && !local_hit && core_ready && !xfer_busy) begin
+        xfer_request <= 1'b1;
+      end else if (state == PORT_WAIT_CORE && (xfer_ack || !core_ready)) begin
+        xfer_request <= 1'b0;
+      end
     end
   end
 

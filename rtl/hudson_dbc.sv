@@ -140,7 +140,8 @@ module hudson_dbc
     .rst_out_n (core_rst_n)
   );
 
-  dbc_reset_sync u_reset_reg (
+  // The register port must drop its readies and valids as soon as rst_reg_n falls
+  dbc_reset_sync #(.ASYNC_ASSERT(1'b1)) u_reset_reg (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
     .test_mode (test_mode),

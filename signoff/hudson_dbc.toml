@@ -91,9 +91,9 @@ reason = "rst_core_n is asynchronous and released through the core domain's two-
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
-to = ["u_reset_reg.stage1_n"]
+to = ["u_reset_reg.stage1_n", "u_reset_reg.stage2_n", "u_reset_reg.output_n"]
 modes = ["func"]
-reason = "rst_reg_n is asynchronous and released through the register domain's two-stage synchronizer"
+reason = "rst_reg_n is asynchronous: it clears the register domain's synchronizer at once, and the synchronizer releases the domain two edges after its first stage"
 
 # In scan shift, test_mode makes each synchronizer pass its reset input straight through
 [[crossing]]
