@@ -86,6 +86,25 @@ module dbc_estimator
     end
   end
 
+  // A window that ends during collection replaces the one being collected. For two cycles the store then
+  // refuses the abandoned window's last words, which are still in the loader and store pipelines.
+  logic collect_done;
+  logic restart;
+  logic [1:0] abandon_q;
+  logic store_collect;
+
+  assign collect_done = collected == 2'b11 && abandon_q == 2'b00;
+  assign restart = window_end && state == S_COLLECT && !collect_done;
+  assign store_collect = state == S_COLLECT && abandon_q == 2'b00;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      abandon_q <= '0;
+    end else begin
+      abandon_q <= {abandon_q[0], restart};
+    end
+  end
+
   // Sequence nominal build, collection, solve and rebuild
   logic period_end;
 
@@ -139,7 +158,7 @@ module dbc_estimator
           end
         end
         S_COLLECT: begin
-          if (collected == 2'b11) begin
+          if (collect_done) begin
             state <= S_ALIGN;
           end
         end
@@ -443,7 +462,7 @@ module dbc_estimator
       .clk            (clk_core),
       .rst_n          (rst_n),
       .test_mode      (test_mode),
-      .collect        (state == S_COLLECT),
+      .collect        (store_collect),
       .snap_valid     (snap_valid[c]),
       .snap_index     (snap_index[c]),
       .snap_data      (snap_data[c]),

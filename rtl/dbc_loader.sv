@@ -290,6 +290,23 @@ module dbc_loader
 
   assign busy = (phase != PHASE_IDLE) || word_valid || (drain_count != 4'd0);
 
+  // Skip the words that arrive before the tiles reload their snapshots, eight cycles after the strobe.
+  // They belong to an earlier window whose collection the strobe cut short.
+  logic [3:0] reload_wait;
+  logic snap_word;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reload_wait <= 4'd0;
+    end else if (window_strobe) begin
+      reload_wait <= 4'(TILES_PER_CHANNEL);
+    end else if (reload_wait != 4'd0) begin
+      reload_wait <= reload_wait - 4'd1;
+    end
+  end
+
+  assign snap_word = up_in[UP_WIDTH-1] && reload_wait == 4'd0;
+
   // Number the snapshot words of each window
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -298,10 +315,10 @@ module dbc_loader
     end else begin
       if (window_strobe) begin
         snap_count <= 7'd0;
-      end else if (up_in[UP_WIDTH-1]) begin
+      end else if (snap_word) begin
         snap_count <= snap_count + 7'd1;
       end
-      snap_valid <= up_in[UP_WIDTH-1];
+      snap_valid <= snap_word;
     end
   end
 
