@@ -167,8 +167,10 @@ Review of the interfaces and arithmetic
        running, which then captures half a handshake. The ASAP7 scan
        flip-flops have no asynchronous clear either.
      - High
-     - Assertion and release of each reset both pass through its
-       synchronizer, and the hub is reset synchronously.
+     - The release of each reset passes through its synchronizer, and
+       every signal between the domains has a synchronous reset, so it
+       changes only on clock edges. The register reset clears at once only
+       the port's ready and valid flip-flops, which do not cross.
      - Top bench ``reset``, each reset alone in mid-traffic with an access
        in the first cycle after it, and the four-state reset simulation
        (``make xcheck-top``)

@@ -41,8 +41,11 @@ After ``rst_n`` the estimator sets every amplifier to the nominal state
 (``ginv`` = 32768, K = 0) and goes straight to phase 3, which loads the
 nominal tables. ``busy`` is high from reset and from every accepted
 ``window_end`` until ``load_req`` falls. A ``window_end`` that arrives
-while ``busy`` is high gives a one-cycle ``dropped`` pulse and is ignored,
-and so is a ``window_end`` while ``core_ready`` is low.
+while ``busy`` is high gives a one-cycle ``dropped`` pulse. During
+collection it also restarts the collection with the new window's words,
+because the tiles have replaced the old window's remaining words. After
+collection it is ignored, and so is a ``window_end`` while ``core_ready``
+is low.
 
 
 Number formats
@@ -236,7 +239,12 @@ Schedule
 
 The figures count ``clk_core`` cycles. Collection starts with the
 ``window_end`` pulse. The words reach the estimator 10 cycles later, one
-per cycle, and the last one is stored two cycles after it arrives. During
+per cycle, and the last one is stored two cycles after it arrives. A
+``window_end`` during collection starts it again: for the next two cycles
+the store refuses words, which keeps out the abandoned window's last words
+still in the loader and store pipelines, and the new window's words arrive
+10 cycles after the new ``window_end``. The schedule below then counts from
+that ``window_end``. During
 collection the state rings turn until head 5 and stop there, so the solve
 always starts 10 cycles after the last word is stored, with amplifier 0 at
 the ring head. A register access that arrives during collection therefore
@@ -377,7 +385,8 @@ packed arrays, and every output is driven by a flip-flop.
    * - ``busy``, ``dropped``
      - out
      - 1, 1
-     - Busy with a window or the nominal load; a ``window_end`` not used
+     - Busy with a window or the nominal load; a ``window_end`` while
+       busy, whose window or the one being collected is not used
    * - ``load_req``, ``load_grant``
      - out, in
      - 1, 1
@@ -407,8 +416,8 @@ packed arrays, and every output is driven by a flip-flop.
    * - ``reg_ack``, ``reg_rdata``, ``reg_error``
      - out
      - 1, 32, 1
-     - One acknowledge per request, 2 to 18 cycles later, or at most 160
-       cycles while the snapshot is collected
+     - One acknowledge per request, 2 to 18 cycles later, or during
+       collection at most 160 cycles after the last ``window_end``
 
 Items of each channel come in amplifier order j = 0 to 15. For each
 amplifier the ``ginv`` item comes first and the entries follow 16 cycles

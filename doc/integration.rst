@@ -51,14 +51,19 @@ Resets
 ``rst_core_n`` resets the core (tiles, estimator, loaders, SRAM control
 and aligner) and ``rst_reg_n`` the AXI port and register file. Both are
 active low and may be driven asynchronously. Each passes through a
-three-flip-flop synchronizer on its own clock, for its assertion as well as
-its release. To reset a domain, hold its reset low for at least three
-cycles of that domain's clock, with the clock running. The reset acts only
-on clock edges, so a pulse that ends before the clock starts has no
-effect.
+three-flip-flop synchronizer on its own clock, which releases the domain on
+the third edge after the pin rises. The core reset is asserted on clock
+edges too. The register reset acts as soon as ``rst_reg_n`` falls: the AXI
+port's ready and valid outputs go low at once, as AXI requires of a slave
+in reset, and stay low until the domain is released. To reset a domain,
+hold its reset low for at least three cycles of that domain's clock, with
+the clock running. A core reset pulse that ends before the clock starts has
+no effect.
 
 You can reset either domain alone while the other keeps working. While the
-register domain is in reset, the AXI port does not accept a transfer. While
+register domain is in reset, the AXI port does not accept a transfer, and
+a response that was waiting is withdrawn, so it never appears after the
+reset. While
 the core is in reset or not yet ready, an AXI access to a core-side
 resource completes with SLVERR and has no effect. The window length, the
 stage-1 weight corrections, the seeds and the dither delays are core

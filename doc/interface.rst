@@ -197,11 +197,19 @@ Reset and start-up
 ==================
 
 Each reset pin passes through its own ``dbc_reset_sync``, which holds two
-flip-flops and one output flip-flop on the domain's clock and has no
-asynchronous clear.
-Both the assertion and the release take three edges. Every register of the
-hub is reset synchronously. With ``test_mode`` = 1 the synchronizer output
-is the pin itself.
+flip-flops and one output flip-flop on the domain's clock. The release
+always takes three edges. The two domains differ in the assertion.
+
+- ``rst_core_n`` is asserted through the synchronizer as well, so the core
+  registers are reset on the fourth ``clk_core`` edge after the pin falls.
+  Every core register is reset synchronously.
+- ``rst_reg_n`` clears the register synchronizer asynchronously, so the
+  register domain is in reset from the moment the pin falls. The port's
+  ready and valid flip-flops are cleared at once. The other register-domain
+  flip-flops, among them the request to the core, are reset synchronously
+  from the first ``clk_reg`` edge after the pin falls.
+
+With ``test_mode`` = 1 the synchronizer output is the pin itself.
 
 The tiles' ``rst_n`` comes from the core synchronizer through two more
 flip-flops (one per channel, then one per tile), the same depth for all 16
@@ -263,6 +271,10 @@ last, or the write if it has served nothing since reset. The response
 (``s_axi_bvalid`` or ``s_axi_rvalid``) is held until you accept it. The
 next transaction is accepted only after that.
 While the register domain is in reset, every ready and valid output is low.
+They fall as soon as ``rst_reg_n`` falls, for any reset length, and stay low
+until the register domain leaves reset on the third ``clk_reg`` edge after
+the pin rises. A response that was waiting when the reset came is
+withdrawn and never appears after the reset.
 
 Registers in the register domain answer in about 6 ``clk_core`` cycles from
 ``s_axi_arvalid`` to ``s_axi_rvalid``. A core register takes about 10, a
@@ -603,8 +615,9 @@ once and completely.
 
 A reset of either domain alone is safe for these reasons.
 
-- **Register domain reset alone.** Request drops, and the AXI transaction
-  in progress is lost (no response). An access that the core side has
+- **Register domain reset alone.** The ready and valid outputs fall with
+  the pin, request drops on the first ``clk_reg`` edge after it, and the
+  AXI transaction in progress is lost (no response). An access that the core side has
   already taken completes on the core side. Its write takes effect, and its
   acknowledge is cleared when the core side sees the request low. The AXI
   port raises no new request until busy is low, so an old acknowledge can
@@ -616,8 +629,10 @@ A reset of either domain alone is safe for these reasons.
   affected. While their core flip-flops are reset, STATUS reads 0x0000_0002
   and DROPPED and REALIGN read 0.
 
-Each signal that crosses is driven by a flip-flop, and each reset acts only
-on clock edges, so no crossing signal changes between edges.
+Each signal that crosses is driven by a flip-flop with a synchronous reset,
+so no crossing signal changes between edges. The asynchronous clear of the
+register domain reaches only the port's ready and valid flip-flops, which
+do not cross.
 
 
 Effect of each reset
@@ -632,7 +647,8 @@ Effect of each reset
      - ``rst_reg_n`` alone
    * - AXI port, transaction in progress
      - Completes with SLVERR if it is a core-side access
-     - Lost, no response. Ready and valid outputs low during reset.
+     - Lost, no response. Ready and valid outputs low from the fall of the
+       pin until the domain leaves reset.
    * - ID, VERSION, CONFIG
      - Unchanged (constants)
      - Unchanged (constants)
@@ -910,11 +926,22 @@ write while a load is already queued has no further effect.
 Strobe and snapshot collection
 ------------------------------
 
-The loader restarts its word count at every strobe and passes every valid
-upstream word to the estimator. The 128 words of a window take 128 cycles,
-far less than the shortest window, so a strobe never arrives during
-collection. A strobe that arrives while the estimator is busy is counted in
-DROPPED, and the estimator ignores that window's words.
+At every strobe the tiles reload their upstream shift registers on the
+aligned cycle, eight cycles later. The loader skips the words that reach it
+before the reload, restarts its word count and passes the 128 words of the
+new snapshot to the estimator, one per cycle from the ninth cycle after the
+strobe. The estimator collects them from the cycle after the strobe until
+the last word of both channels is stored.
+
+SYSREF edges off the current phase shorten a window, so a window can end
+during collection. Such a window replaces the one being collected, whose
+remaining words the reload has already overwritten in the tiles. The
+estimator abandons the collection, counts the abandoned window in DROPPED
+and collects the new window's words instead. A window that ends in the
+cycle in which collection completes, or while the estimator solves or
+rebuilds, is counted in DROPPED, and the estimator ignores its words. Each
+estimate therefore comes from the snapshot of one window, and DROPPED
+counts one for every window that ends while the estimator is busy.
 
 Settings during a load
 ----------------------

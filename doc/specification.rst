@@ -505,11 +505,18 @@ be timed against a few femtoseconds.
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous, active-low inputs. Each
 goes through its own synchronizer in the hub, two flip-flops and an output
-flip-flop with no asynchronous clear. The assertion passes through the
-synchronizer as well as the release. The hub's registers are therefore
-reset synchronously, and the signals between the two domains change only
-on a clock edge. When ``test_mode`` is 1 the synchronizer passes the pin
-straight through. No register in the design has an asynchronous reset.
+flip-flop, which releases the reset on the domain's clock. The core
+synchronizer passes the assertion on clock edges as well, and every core
+register is reset synchronously. The register synchronizer is cleared as
+soon as ``rst_reg_n`` falls, because an AXI slave must drive its valid
+outputs low during reset. Its output clears the register port's ready and
+valid flip-flops asynchronously and resets the rest of the register domain
+synchronously. Every signal between the two domains therefore has a
+synchronous reset and changes only on a clock edge. When ``test_mode`` is 1
+each synchronizer passes the pin straight through. The register
+synchronizer's three flip-flops and the port's ready and valid flip-flops
+are the only registers in the design with an asynchronous clear, and they
+are not on a scan chain.
 
 The tiles get a synchronous ``rst_n`` from the core reset through a small
 register tree in the hub. All tiles see the same number of flip-flops on
@@ -517,8 +524,9 @@ that path, so all tiles leave reset on the same cycle.
 
 A reset of one domain leaves the other domain working. No port accepts a
 transfer while the logic behind it is in reset. While the register domain
-is in reset, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
-low. The settings that the core uses (window length, stage-1 weight
+is in reset, from the moment ``rst_reg_n`` falls, every ready and valid
+output of the register port is low, so no response of a transaction lost
+in the reset appears after it. The settings that the core uses (window length, stage-1 weight
 corrections, seeds, dither delays, the software-load request) live in
 ``clk_core`` registers in the hub. Only ``rst_core_n`` returns them to their
 reset values and only a completed AXI write changes them, so a register
@@ -561,8 +569,12 @@ strobe, the tiles take their snapshots on the aligned cycle, and the
 loaders collect the 128 words of each channel. The estimator then solves,
 rebuilds and loads, which fits inside the shortest window at every
 ``SEGMENTS`` value (see `Sizes, budgets and margins
-<constraints_budget.rst>`_). A window that ends while the estimator is
-still busy is counted in the DROPPED register and not used.
+<constraints_budget.rst>`_). A window that ends while the estimator solves
+or rebuilds is counted in the DROPPED register and not used. A window that
+ends during snapshot collection replaces the window being collected, which
+is counted in DROPPED instead. DROPPED therefore counts one for every window
+that ends while the estimator is busy, and every estimate comes from the
+snapshot of one window alone.
 
 The estimate of one window is noisy when the input is busy, because the
 stage-1 residue of the signal is much larger than the dither. On a busy
@@ -581,8 +593,10 @@ follows.
    and the estimator adjusts ``ginv`` and K in a closed loop. The loop
    settles where both amplitude ratios are 1, which does not depend on the
    power of the input signal.
-2. Both the assertion and the release of each reset pass through its
-   synchronizer, and the hub is reset synchronously.
+2. The release of each reset passes through its synchronizer, and every
+   signal between the two domains has a synchronous reset. Only the
+   register port's ready and valid outputs, which do not cross, are
+   cleared asynchronously.
 3. A software table load and an estimator rebuild never share the chain. A
    software load that is requested during a rebuild waits until the
    rebuild's load has ended. A window that ends during a software load
