@@ -23,6 +23,7 @@ TILE_MAGIC = 0xDBC7711E
 TOP_MAGIC = 0xDBC7707F
 TABLES_MAGIC = 0xDBC77AB1
 SOFTWARE_MAGIC = 0xDBC750F7
+DROPPED_MAGIC = 0xDBC7D0D5
 RESET_CYCLES = 20
 TAIL_CYCLES = 32
 
@@ -418,12 +419,12 @@ def top_signals(records, seed):
 
 class TopCase:
     def __init__(self, name, title, records, sysref=(), core_resets=(), register_resets=(), seed=1,
-                 software_loads=(), forced_codes=None):
+                 software_loads=(), forced_codes=None, signals=None):
         self.name = name
         self.title = title
         self.records = records
         self.lanes = top_lanes(seed)
-        self.signals = top_signals(records, seed)
+        self.signals = top_signals(records, seed) if signals is None else signals
         self.temperature = 40.0 * np.arange(records) / records
         self.model = top.Top(records, self.lanes, self.signals, self.temperature, sysref=sysref,
                              core_resets=core_resets, software_loads=software_loads, forced_codes=forced_codes)
@@ -547,6 +548,13 @@ class TopCase:
                 lines.append(" ".join(f"{load.weights[lane_index][i] & 0xFFFFFFFF:08x}" for i in range(7)))
             lines.append(" ".join(f"{seed:08x}" for seed in load.seeds))
             lines.append(" ".join(f"{((delay2 - 1) << 3) | (delay1 - 1):08x}" for delay1, delay2 in load.delays))
+
+        # List the dropped windows: the record of each strobe, 1 if a later strobe abandoned its collection
+        dropped = [entry for entry in model.history if entry["dropped"]]
+        lines.append("// dropped windows")
+        lines.append(f"{DROPPED_MAGIC:08x} {len(dropped):08x}")
+        for entry in dropped:
+            lines.append(f"{entry['end'] + 1:08x} {int(entry.get('abandoned', False)):08x}")
         path = os.path.join(CASES, f"{self.name}_tables.hex")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -554,6 +562,9 @@ class TopCase:
             print(f"{self.name}: window {entry['window']}: ginv A0 {int(entry['ginv'][0])}/{int(entry['ginv'][1])}, "
                   f"K A0 {float(estimator.cubic_value(entry['cubic'][0])):+.4f}/"
                   f"{float(estimator.cubic_value(entry['cubic'][1])):+.4f}")
+        for entry in dropped:
+            reason = "abandoned during collection" if entry.get("abandoned") else "estimator busy"
+            print(f"{self.name}: window {entry['window']} dropped, strobe in record {entry['end'] + 1}, {reason}")
 
 
 # Cycle in which the first rebuild's word for one amplifier-1 entry sits in the tile's chain register, the last
@@ -640,6 +651,65 @@ def case_top_reset():
     return case
 
 
+# Random input on every lane. A window of 2^12 ends in cycle S, and SYSREF edges every third cycle from S + 2 to
+# S + 59 end the next window in S + 49, during the first one's collection. Then come a level held for five cycles,
+# a pulse on the current phase and edges every 37 cycles, whose short windows the busy estimator drops.
+def case_top_sysref():
+    records = 20480
+    title = "Top, random input, a window ending during the collection of the one before, SYSREF held, on the phase and in a burst"
+    rng = np.random.default_rng(37)
+    lanes = top_lanes(3)
+    signals = [rng.uniform(-30000.0, 30000.0, records) for _ in range(top.LANES)]
+
+    # Place edges every third cycle after the first strobe
+    strobes = probe_strobes(records, lanes, signals, ())
+    first = strobes[0]
+    sysref = [first + 2 + 3 * index for index in range(20)]
+    strobes = probe_strobes(records, lanes, signals, sysref)
+    if strobes[1] - strobes[0] >= top.HubTiming.collect_last:
+        raise RuntimeError(f"the second window ends {strobes[1] - strobes[0]} cycles after the first, after its collection")
+
+    # Place the held level and the on-phase pulse after the fourth strobe, then the burst
+    held = strobes[3] + 300
+    sysref += list(range(held, held + 5))
+    probe = top.Top(records, lanes, signals, 0.0, sysref=sysref)
+    count = probe_phase(probe).count
+    on_phase = next(c for c in range(held + 300, records) if count[c + 1] == MBLK_CYCLES - 1)
+    sysref.append(on_phase)
+    burst = on_phase + 300
+    sysref += list(range(burst, burst + 3000, 37))
+
+    case = TopCase("top_sysref", title, records, sysref=sysref, seed=3, signals=signals)
+    case.build()
+
+    # Compare the abandoned window's own estimate, from the tiles' snapshots, with that of the window replacing it
+    model = case.model
+    abandoned = next(entry for entry in model.history if entry.get("abandoned"))
+    solved = next(entry for entry in model.history if not entry["dropped"])
+    aligned = abandoned["end"] + 1 + 8
+    snapshot = np.zeros((2, 128), dtype=np.int64)
+    for index in range(top.LANES):
+        words = next(words for cycle, _, words in model.results[index].snapshots if cycle == aligned)
+        snapshot[index // 8, 16 * (index % 8):16 * (index % 8 + 1)] = [word & 0xFFFF for word in words]
+    ginv, cubic = estimator.nominal_state()
+    ginv, cubic, _ = estimator.update(snapshot, ginv, cubic)
+    alone = estimator.ginv_value(ginv)
+    for amplifier in (0, 1, 16, 17):
+        print(f"top_sysref: GINV[{amplifier}] {int(alone[amplifier]):04x} from the window of record "
+              f"{abandoned['end'] + 1} alone, {int(solved['ginv'][amplifier]):04x} from the window that replaces it")
+    if all(alone[amplifier] == solved["ginv"][amplifier] for amplifier in (0, 1, 16, 17)):
+        raise RuntimeError("the abandoned window alone gives the same GINV as the window that replaces it")
+    print(f"top_sysref: edges every third cycle from record {sysref[0]}, level held from {held}, "
+          f"pulse on the phase in {on_phase}, edges every 37 cycles from {burst} to {sysref[-1]}")
+    return case
+
+
+# Strobe cycles of a run without the closed loop
+def probe_strobes(records, lanes, signals, sysref):
+    model = top.Top(records, lanes, signals, 0.0, sysref=sysref)
+    return [int(cycle) for cycle in np.nonzero(probe_phase(model).strobe)[0]]
+
+
 # Aligner of a run without the closed loop, to place sysref pulses
 def probe_phase(model):
     model.startup()
@@ -659,6 +729,7 @@ TILE_CASES = {
 TOP_CASES = {
     "top_calib": case_top_calib,
     "top_reset": case_top_reset,
+    "top_sysref": case_top_sysref,
 }
 
 

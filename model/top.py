@@ -30,6 +30,13 @@ class HubTiming:
     # Software load: first table word after the register clock edge on which the testbench drives the CONTROL write
     software_first_item = 18
 
+    # Last cycle of snapshot collection after the strobe. A strobe before it restarts the collection.
+    collect_last = 140
+
+    # The estimator takes the next window from the cycle in which the last word of its table load is on
+    # tile 0's dn_in, one cycle before the load ends
+    accept_lead = 1
+
 
 def hub_seed(lane):
     return tile.lfsr_reset(lane)
@@ -310,12 +317,18 @@ class Top:
                 busy_until = 0
             before = strobe_cycle + timing.rebuild_first_item
             results = self._software_before(pending, before, epoch, stop, busy_until, ginv_state, table_set) or results
+            if strobe_cycle < busy_until - timing.accept_lead:
+                self.history.append({"window": number, "end": end, "dropped": True})
+                continue
+
+            # Abandon this window if the next strobe of the epoch comes during its collection
+            following = self.window_ends[number + 1] if number + 1 < len(self.window_ends) else None
+            if following is not None and following[0] == base and following[1] + 1 < strobe_cycle + timing.collect_last:
+                self.history.append({"window": number, "end": end, "dropped": True, "abandoned": True})
+                continue
             if any(entry["load_start"] < before < entry["load_end"] for entry in self.software_history):
                 raise RuntimeError(f"window {number}: its rebuild would wait for a software load")
             if strobe_cycle + timing.rebuild_first_item >= min(self.records, stop):
-                continue
-            if strobe_cycle < busy_until:
-                self.history.append({"window": number, "end": end, "dropped": True})
                 continue
             snapshot = np.zeros((2, 128), dtype=np.int64)
             for channel in range(CHANNELS):

@@ -126,7 +126,7 @@ module hudson_dbc_tb;
   logic [31:0] seen_dither [MAX_RECORDS + FLUSH_CYCLES];
   int record_count;
   int record;
-  bit sysref_override;
+  bit reg_reset_hold;
   int stream_end;
 
   function automatic logic [31:0] field(input int index, input int word);
@@ -208,15 +208,15 @@ module hudson_dbc_tb;
       if (record < record_count) begin
         for (int lane = 0; lane < LANES; lane++)
           lane_code[19*lane +: 19] = record_code(record, lane);
-        jesd_sysref = record_sysref(record) | sysref_override;
+        jesd_sysref = record_sysref(record);
         rst_core_n = record_core_reset_n(record);
-        rst_reg_n = record_reg_reset_n(record);
+        rst_reg_n = record_reg_reset_n(record) && !reg_reset_hold;
       end
       else begin
         lane_code = '0;
-        jesd_sysref = sysref_override;
+        jesd_sysref = 1'b0;
         rst_core_n = 1'b1;
-        rst_reg_n = 1'b1;
+        rst_reg_n = !reg_reset_hold;
       end
       @(negedge clk_core);
       seen_data[record] = smp_data;
@@ -520,7 +520,7 @@ module hudson_dbc_tb;
   int b_count;
   int ar_count;
   int r_count;
-  logic [3:0] reg_pin_history;
+  bit reg_checks_on;
   logic bvalid_before;
   logic bready_before;
   logic [1:0] bresp_before;
@@ -530,16 +530,19 @@ module hudson_dbc_tb;
   logic [1:0] rresp_before;
   int protocol_checks;
 
+  // The port's flops are undefined at power-up until the first clk_reg edge, so the checks start after it
+  always @(posedge clk_reg)
+    reg_checks_on <= 1'b1;
+
   always @(posedge clk_reg) begin
-    reg_pin_history <= {reg_pin_history[2:0], rst_reg_n};
-    if (reg_pin_history == 4'b0000 && !rst_reg_n) begin
+    if (!rst_reg_n) begin
       aw_count <= 0;
       w_count <= 0;
       b_count <= 0;
       ar_count <= 0;
       r_count <= 0;
     end
-    else if (rst_reg_n && reg_pin_history != 4'b0000) begin
+    else if (reg_checks_on) begin
       protocol_checks <= protocol_checks + 1;
       if (s_axi_bvalid && (b_count >= aw_count || b_count >= w_count))
         fail($sformatf("%0t: bvalid with no completed write", $realtime));
@@ -564,14 +567,24 @@ module hudson_dbc_tb;
     rresp_before <= s_axi_rresp;
   end
 
-  // No transfer is accepted or answered while the register domain is held in reset
+  // No transfer is accepted or answered while rst_reg_n is low
   property no_accept_in_reset;
-    @(posedge clk_reg) (reg_pin_history == 4'b0000 && !rst_reg_n) |-> !(s_axi_awready || s_axi_wready || s_axi_arready);
+    @(posedge clk_reg) (reg_checks_on && !rst_reg_n) |-> !(s_axi_awready || s_axi_wready || s_axi_arready);
   endproperty
 
   property no_response_in_reset;
-    @(posedge clk_reg) (reg_pin_history == 4'b0000 && !rst_reg_n) |-> !(s_axi_bvalid || s_axi_rvalid);
+    @(posedge clk_reg) (reg_checks_on && !rst_reg_n) |-> !(s_axi_bvalid || s_axi_rvalid);
   endproperty
+
+  // Check the port again just after the pin falls, between clock edges
+  always @(negedge rst_reg_n) begin
+    if (reg_checks_on) begin
+      #(period_ns / 16.0);
+      if (!rst_reg_n && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        fail($sformatf("%0t: AXI ready or valid still high after rst_reg_n fell (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                       $realtime, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+  end
 
   // Note when the core reset has acted: three synchronizer edges, then the output registers
   logic [3:0] core_pin_history;
@@ -723,7 +736,8 @@ module hudson_dbc_tb;
     int entry;
     int channel;
     int table_index;
-    $display("top bench: window %0d results, amplifiers %0d to %0d, record %0d", window, first_amplifier, first_amplifier + amplifiers - 1, record);
+    $display("top bench: window %0d results, %0d amplifiers and %0d table words from amplifier %0d, record %0d", window, amplifiers, sram_words,
+             first_amplifier, record);
     for (int count = 0; count < amplifiers; count++) begin
       amplifier = (first_amplifier + count) % 32;
       expect_read(ginv_address(amplifier), result_ginv(window, amplifier), 32'hFFFF_FFFF, OKAY, $sformatf("window %0d GINV[%0d]", window, amplifier));
@@ -881,7 +895,7 @@ module hudson_dbc_tb;
       else
         window_results(window, 8, 16);
     end
-    expect_read(ADDR_DROPPED, 32'h0, 32'hFFFF, OKAY, "DROPPED after calibration");
+    expect_dropped("DROPPED after calibration");
     expect_read(ADDR_REALIGN, 32'(expected_realign), 32'hFFFF, OKAY, "REALIGN after calibration");
   endtask
 
@@ -1082,6 +1096,133 @@ module hudson_dbc_tb;
     end
   endtask
 
+  // Check that the port holds every ready and valid low at the next clk_reg edge. The last core falling edge
+  // before a clk_reg edge is the one with clk_reg low.
+  task automatic reg_edge_quiet(input string what);
+    do
+      @(negedge clk_core);
+    while (clk_reg);
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+      fail($sformatf("%s: rst_reg_n %b, awready %b wready %b arready %b bvalid %b rvalid %b at the clk_reg edge of %0t",
+                     what, rst_reg_n, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, $realtime + period_ns / 2.0));
+    @(posedge clk_reg);
+  endtask
+
+  // A response held through rst_reg_n low for three clk_reg edges, then a new read. The master drops its
+  // valids as the pin falls and leaves the reset with both readies high, so a response of the lost
+  // transaction would be taken at once.
+  localparam int REG_RESET_EDGES = 3;
+  localparam int QUIET_EDGES = 3;
+
+  task automatic held_response_reset(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                     input logic [15:0] next_address, input logic [31:0] next_data);
+    string what;
+    int waited;
+    bit accepted;
+    what = write ? $sformatf("write to %h held through a register reset", address) : $sformatf("read of %h held through a register reset", address);
+
+    // Transaction up to a response that the master does not take
+    reg_drive_point();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end
+    else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end
+    waited = 0;
+    forever begin
+      reg_late();
+      accepted = write ? (s_axi_awready && s_axi_wready) : s_axi_arready;
+      if (s_axi_bvalid || s_axi_rvalid)
+        break;
+      reg_drive_point();
+      if (accepted) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("%s: no response after %0d cycles", what, AXI_TIMEOUT));
+        return;
+      end
+    end
+    if (write ? (!s_axi_bvalid || s_axi_bresp !== OKAY) : (!s_axi_rvalid || s_axi_rresp !== OKAY || s_axi_rdata !== data))
+      fail($sformatf("%s: response bvalid %b %b, rvalid %b %b %h before the reset", what, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rdata));
+
+    // Pin low between the edge that shows the response and the next, for three edges
+    @(posedge clk_reg);
+    #(period_ns * 3.0 / 8.0);
+    $display("top bench: %s, rst_reg_n low in record %0d", what, record);
+    reg_reset_hold = 1'b1;
+    rst_reg_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    #(period_ns / 16.0);
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+      fail($sformatf("%s: bvalid %b rvalid %b, readies %b%b%b just after rst_reg_n fell", what, s_axi_bvalid, s_axi_rvalid,
+                     s_axi_awready, s_axi_wready, s_axi_arready));
+    for (int edge_index = 1; edge_index <= REG_RESET_EDGES; edge_index++)
+      reg_edge_quiet($sformatf("%s, edge %0d with the pin low", what, edge_index));
+
+    // Pin high between the third and the fourth edge, with the master ready for responses
+    #(period_ns * 11.0 / 8.0);
+    reg_reset_hold = 1'b0;
+    rst_reg_n = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    for (int edge_index = 1; edge_index <= QUIET_EDGES; edge_index++)
+      reg_edge_quiet($sformatf("%s, edge %0d after the pin rose", what, edge_index));
+
+    // A new read straight away, and nothing else answered until its address is taken
+    #(period_ns / 8.0);
+    s_axi_araddr = next_address;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    forever begin
+      reg_late();
+      if (s_axi_bvalid || s_axi_rvalid || s_axi_awready || s_axi_wready)
+        fail($sformatf("%s: bvalid %b rvalid %b awready %b wready %b before the new read was accepted", what,
+                       s_axi_bvalid, s_axi_rvalid, s_axi_awready, s_axi_wready));
+      accepted = s_axi_arready;
+      reg_drive_point();
+      if (accepted)
+        break;
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("%s: the read after the reset was not accepted", what));
+        s_axi_arvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        return;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    waited = 0;
+    forever begin
+      reg_late();
+      if (s_axi_rvalid)
+        break;
+      reg_drive_point();
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("%s: no data for the read after the reset", what));
+        break;
+      end
+    end
+    if (s_axi_rvalid && (s_axi_rresp !== OKAY || s_axi_rdata !== next_data))
+      fail($sformatf("%s: read of %h after the reset answered %b with %h, expected %h", what, next_address, s_axi_rresp, s_axi_rdata, next_data));
+    $display("top bench: %s, read of %h after it answered %h in record %0d", what, next_address, s_axi_rdata, record);
+    reg_drive_point();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
   // Test: each reset alone in mid-traffic (case top_reset)
   task automatic test_reset();
     logic [31:0] data;
@@ -1119,6 +1260,13 @@ module hudson_dbc_tb;
     expect_write(weight_address(9, 3), 32'h0000_FFF0, OKAY, "WEIGHT before the register reset");
     expect_write(delay_address(12), 32'h0000_002A, OKAY, "DELAY before the register reset");
     expect_write(ADDR_CONTROL, 32'h0000_0002, OKAY, "CONTROL before the register reset");
+
+    // Short register resets from the bench, each with a response held
+    held_response_reset(1'b0, ADDR_ID, ID_VALUE, ADDR_VERSION, VERSION_VALUE);
+    held_response_reset(1'b1, seed_address(9), 32'h0135_7924, seed_address(9), 32'h0135_7924);
+    held_response_reset(1'b0, delay_address(12), 32'h0000_002A, ADDR_ID, ID_VALUE);
+    if (record >= reg_low - 40)
+      fail($sformatf("the held responses ended in record %0d, too close to the case's register reset in record %0d", record, reg_low));
 
     // A read lost in the register reset, then an access in the first cycle after it
     wait_record(reg_low - 4);
@@ -1170,58 +1318,137 @@ module hudson_dbc_tb;
       window_results(window, 8, 16);
   endtask
 
-  // Test: queued software loads, then SYSREF at odd times and windows shortened until the estimator drops them
+  // Windows that the model drops: the record of each strobe, and whether a later strobe abandoned its collection
+  localparam logic [31:0] DROPPED_MAGIC = 32'hDBC7_D0D5;
+  localparam int DROPPED_MARGIN = 16;
+
+  function automatic int dropped_base();
+    int base;
+    base = 3 + result_windows * window_words;
+    if (results[base] !== SOFTWARE_MAGIC)
+      return -1;
+    base += 2 + int'(results[base + 1]) * LOAD_WORDS;
+    if (base + 2 > RESULT_WORDS || results[base] !== DROPPED_MAGIC || base + 2 + 2 * int'(results[base + 1]) > RESULT_WORDS)
+      return -1;
+    return base;
+  endfunction
+
+  function automatic int dropped_windows();
+    return dropped_base() < 0 ? 0 : int'(results[dropped_base() + 1]);
+  endfunction
+
+  function automatic int dropped_strobe(input int index);
+    return int'(results[dropped_base() + 2 + 2 * index]);
+  endfunction
+
+  function automatic bit dropped_abandoned(input int index);
+    return results[dropped_base() + 3 + 2 * index][0];
+  endfunction
+
+  // Read DROPPED and compare it with the windows the model drops before this record
+  task automatic expect_dropped(input string what);
+    int now;
+    int count;
+    now = record;
+    count = 0;
+    if (dropped_base() < 0) begin
+      fail($sformatf("%s: the results file has no list of dropped windows", what));
+      return;
+    end
+    for (int index = 0; index < dropped_windows(); index++) begin
+      if (dropped_strobe(index) > now - DROPPED_MARGIN && dropped_strobe(index) < now + DROPPED_MARGIN)
+        fail($sformatf("%s: DROPPED read in record %0d, next to the strobe of a dropped window in record %0d", what, now, dropped_strobe(index)));
+      count += dropped_strobe(index) <= now - DROPPED_MARGIN;
+    end
+    $display("top bench: %s, the model drops %0d windows before record %0d", what, count, now);
+    expect_read(ADDR_DROPPED, 32'(count), 32'hFFFF, OKAY, what);
+  endtask
+
+  // Last record of each group of SYSREF edges in the case, groups being more than 64 records apart
+  localparam int SYSREF_GROUPS = 4;
+  localparam int SYSREF_GAP = 64;
+  int sysref_group_end [SYSREF_GROUPS];
+
+  function automatic int sysref_groups();
+    int groups;
+    int last;
+    groups = 0;
+    last = -SYSREF_GAP - 1;
+    for (int index = 1; index < record_count; index++) begin
+      if (record_sysref(index) && !record_sysref(index - 1)) begin
+        if (index - last > SYSREF_GAP)
+          groups++;
+        last = index;
+        if (groups <= SYSREF_GROUPS)
+          sysref_group_end[groups - 1] = index;
+      end
+    end
+    return groups;
+  endfunction
+
+  // Test: queued software loads, then SYSREF edges every third cycle that end a window during the collection of
+  // the one before, a held level, a pulse on the current phase and short windows that the estimator drops
+  // (case top_sysref)
   task automatic test_sysref();
-    logic [31:0] data;
-    logic [1:0] response;
-    int burst_start;
-    int target;
+    int groups;
+    int abandoned;
+    int realign_before;
+
+    groups = sysref_groups();
+    $display("top bench: %0d groups of SYSREF edges, the last ending in record %0d", groups, groups > 0 ? sysref_group_end[(groups - 1) % SYSREF_GROUPS] : -1);
+    if (groups != SYSREF_GROUPS || result_windows < 4) begin
+      fail($sformatf("the case has %0d groups of SYSREF edges and %0d windows with results, the test needs %0d and 4", groups, result_windows, SYSREF_GROUPS));
+      return;
+    end
+
+    abandoned = -1;
+    for (int index = 0; index < dropped_windows(); index++)
+      if (dropped_abandoned(index) && dropped_strobe(index) < result_strobe(0))
+        abandoned = dropped_strobe(index);
+    if (abandoned < 0) begin
+      fail("the model abandons no window before the first solved one");
+      return;
+    end
 
     wait_status(STATUS_READY, 1'b1, 400, "start-up load");
     queued_loads();
     expect_write(ADDR_CONTROL, CONTROL_RESET, OKAY, "CONTROL restore");
-    wait_record(record + 100);
-    stream_end = record - 64;
+    if (record >= abandoned - 100)
+      fail($sformatf("the software loads ended in record %0d, too close to the first window end in record %0d", record, abandoned - 1));
+    expect_dropped("DROPPED before the first window end");
 
-    // A level held for five cycles acts once
-    @(posedge clk_core);
-    #(period_ns / 16.0);
-    sysref_override = 1;
-    repeat (5)
-      @(posedge clk_core);
-    #(period_ns / 16.0);
-    sysref_override = 0;
-    wait_record(record + 300);
+    // The window that ends during the collection of the one before replaces it
+    $display("top bench: the window with its strobe in record %0d ends in record %0d, during the collection of the one with its strobe in record %0d",
+             result_strobe(0), result_strobe(0) - 1, abandoned);
+    wait_record(result_strobe(0) + 16);
+    wait_status(STATUS_EST_BUSY, 1'b0, 400, "rebuild of the window that replaced another");
+    check_window(0, 0, 2, 0);
+    check_window(0, 16, 2, 0);
+    if (record >= result_strobe(1))
+      fail($sformatf("estimator registers read until record %0d, after the next window ended in record %0d", record, result_strobe(1) - 1));
+    check_window(0, 1, 0, 8);
+    check_window(0, 30, 0, 8);
+    expect_dropped("DROPPED after the window that replaced another");
+    expect_read(ADDR_REALIGN, 32'(expected_realign), 32'hFFFF, OKAY, "REALIGN after the edges every third cycle");
 
-    // A pulse that lands on the current phase changes nothing
-    target = mblk_phase + 256 * ((record - mblk_phase) / 256 + 1) - 2;
-    wait_record(target - 1);
-    @(posedge clk_core);
-    #(period_ns / 16.0);
-    sysref_override = 1;
-    @(posedge clk_core);
-    #(period_ns / 16.0);
-    sysref_override = 0;
-    wait_record(record + 40);
+    // The next window, collected after the replacement
+    window_results(1, 8, 16);
+    expect_dropped("DROPPED after the next window");
+    realign_before = expected_realign;
+
+    // A level held for five cycles acts once, a pulse on the current phase changes nothing
+    wait_record(sysref_group_end[2] + 40);
     expect_read(ADDR_REALIGN, 32'(expected_realign), 32'hFFFF, OKAY, "REALIGN after the held level and the on-phase pulse");
-    if (expected_realign != 1)
-      fail($sformatf("the bench counted %0d re-phasings, planned 1", expected_realign));
+    if (expected_realign != realign_before + 1)
+      fail($sformatf("the bench counted %0d re-phasings for the held level and the on-phase pulse, planned 1", expected_realign - realign_before));
+    expect_dropped("DROPPED before the burst");
 
-    // Pulses every 37 cycles make 16-multiblock windows of 592 cycles
-    expect_read(ADDR_DROPPED, 32'h0, 32'hFFFF, OKAY, "DROPPED before the burst");
-    burst_start = record;
-    while (record < burst_start + 3000) begin
-      @(posedge clk_core);
-      #(period_ns / 16.0);
-      sysref_override = ((record - burst_start) % 37) == 0;
-    end
-    sysref_override = 0;
-    wait_record(record + 40);
+    // Edges every 37 cycles make 16-multiblock windows of 592 cycles, most of which end while the estimator is busy
+    wait_record(sysref_group_end[3] + 40);
     expect_read(ADDR_REALIGN, 32'(expected_realign), 32'hFFFF, OKAY, "REALIGN after the burst");
-    axi_read(ADDR_DROPPED, data, response);
-    $display("top bench: %0d windows dropped during the burst, %0d re-phasings", data[15:0], expected_realign);
-    if (response !== OKAY || data[15:0] < 2 || data[15:0] > 5)
-      fail($sformatf("DROPPED reads %h (%b) after five short windows in a busy estimator", data, response));
+    expect_dropped("DROPPED after the burst");
+    window_results(3, 8, 16);
+    expect_dropped("DROPPED at the end");
   endtask
 
   // Multiblock phase from the specification, checked every cycle of the replay
@@ -1263,7 +1490,8 @@ module hudson_dbc_tb;
     report_limit = REPORT_LIMIT;
     record = 0;
     side_read_go = 0;
-    sysref_override = 0;
+    reg_reset_hold = 0;
+    reg_checks_on = 0;
     stream_started = 0;
     protocol_checks = 0;
     aw_count = 0;
@@ -1271,9 +1499,7 @@ module hudson_dbc_tb;
     b_count = 0;
     ar_count = 0;
     r_count = 0;
-    // Start as if the pin had been high: the register domain is in reset only from the
-    // synchronizer's third edge, and its ready outputs clear on the fourth
-    reg_pin_history = 4'b1111;
+    // Start as if rst_core_n had been high
     core_pin_history = 4'b1111;
     core_reset_done = 1'b0;
     mblk_phase = 3;
@@ -1306,13 +1532,11 @@ module hudson_dbc_tb;
     if (!$value$plusargs("report=%d", report_limit))
       report_limit = REPORT_LIMIT;
     $display("top bench: test %s, core period %0.6f ns", test_name, period_ns);
-    case_name = test_name == "reset" ? "reset" : "calib";
+    case_name = test_name == "reset" || test_name == "sysref" ? test_name : "calib";
     void'(read_case(case_name));
     void'(read_results(case_name));
     if (test_name == "regmap")
       record_count = result_strobe(0) + 2800;
-    else if (test_name == "sysref")
-      record_count = result_strobe(0) + 3600;
     stream_end = record_count;
 
     replay_go = 1;
