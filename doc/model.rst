@@ -138,6 +138,12 @@ first cycle with ``rst_core_n`` high.
      - 2051, 6147
    * - Rebuild after a strobe in cycle S
      - Same item schedule from S + 754
+   * - Last cycle of collection after a strobe in cycle S
+     - S + 140. A strobe before it abandons the window being collected, and
+       the new window is collected from its own strobe.
+   * - Next window accepted after a table load
+     - From the cycle in which the load's last word is on tile 0's
+       ``dn_in``. A window that ends earlier is dropped.
    * - Software load written in the register-clock cycle ending at edge W
      - First chain word 18 core cycles after W
    * - A core reset held low from record r for n records
@@ -251,7 +257,9 @@ the tiles it holds the record of the window's strobe at tile 0, the 32 ginv
 values, the 32 K register values, the SRAM words of channel A and then B
 (each SRAM word as 32-bit words, the lowest first) and the 128 upstream
 words of each channel. A comment line gives the record in which the
-window's table load ends.
+window's table load ends. The file ends with the dropped windows, each as
+the record of its strobe and a flag that is 1 where a later strobe
+abandoned its collection.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +297,13 @@ window's table load ends.
        the second nominal load, weights, seeds and delays written through
        the register port with a software load, 700 records of random and
        corner codes in every lane, and one more window
+   * - ``top_sysref``
+     - Random input on every lane. A 2\ :sup:`12` window ends in cycle S,
+       and ``jesd_sysref`` edges every third cycle from S + 2 to S + 59
+       end the next window in S + 49, during the first one's collection.
+       Then a level held for five cycles, a pulse on the current phase and
+       a burst of edges every 37 cycles whose short windows the busy
+       estimator drops
 
 
 A rebuild whose load runs past the last record still starts, and the words
