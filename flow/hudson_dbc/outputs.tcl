@@ -152,8 +152,14 @@ foreach row [$block getRows] {
 dict for {sync point} $sync_points {
   lassign $point x y
   set flops {}
+  # Find each stage as a plain flop, or as one with an asynchronous clear
   foreach stage {stage1_n stage2_n output_n} {
-    set flop [$block findInst "$sync.${stage}\$_DFF_P_"]
+    set flop "NULL"
+    foreach suffix {{$_DFF_P_} {$_DFF_PN0_}} {
+      if {$flop eq "NULL"} {
+        set flop [$block findInst "$sync.$stage$suffix"]
+      }
+    }
     if {$flop eq "NULL"} {
       error "no flop $sync.$stage"
     }
