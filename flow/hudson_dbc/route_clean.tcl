@@ -37,6 +37,48 @@ proc violation_nets {report} {
   return [list $count $nets]
 }
 
+# Reroute nets from new guides. The router can stop on a pin of an untouched net that then has no
+# access point (DRT-1231, seen on a scan enable pin beside the rerouted net): take that net's wires
+# away too and route again, a few times at most.
+proc reroute_nets {nets report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    global_route -start_incremental
+    foreach net $nets {
+      puts "route_clean.tcl: rerouting [$net getName]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    set output ""
+    set failed [catch {
+      tee -variable output {
+        detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+      }
+    } message]
+    if {!$failed} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt >= 4 || \
+        ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error "route_clean.tcl: detailed routing stopped with $message"
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "route_clean.tcl: no instance for pin $pin_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route_clean.tcl: pin $pin_name has no net"
+    }
+    puts "route_clean.tcl: $pin_name had no access point, rerouting its net too"
+    lappend nets [$iterm getNet]
+  }
+}
+
 # Reroute the violating nets from their guides, a few rounds at most. A short that the router
 # leaves on a net beside a tile edge (one on the fourteenth pass) goes once the net is routed again
 # alone.
@@ -54,14 +96,8 @@ for {set round 1} {1} {incr round} {
   if {[llength $nets] == 0} {
     error "route_clean.tcl: $count violations name no signal net"
   }
-  global_route -start_incremental
-  foreach net $nets {
-    puts "route_clean.tcl: rerouting [$net getName]"
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
   set report $::env(REPORTS_DIR)/5_route_clean_drc_$round.rpt
-  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  reroute_nets $nets $report
 }
 
 # Check the rerouted nets for antennas, as the routing stage does
