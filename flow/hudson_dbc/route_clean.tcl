@@ -53,9 +53,8 @@ proc reroute_nets {nets report} {
     global_route -end_incremental
     set output ""
     set failed [catch {
-      tee -variable output {
-        detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-      }
+      tee -variable output [list detailed_route -output_drc $report \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
     } message]
     if {!$failed} {
       return
