@@ -38,7 +38,7 @@ proc violation_nets {report} {
 }
 
 # Reroute nets from new guides. The router can stop on a pin of an untouched net that then has no
-# access point (DRT-1231, seen on a scan enable pin beside the rerouted net): take that net's wires
+# access point (DRT-1231, seen on the scan enable pin of a sample output register): take that net's wires
 # away too and route again, a few times at most.
 proc reroute_nets {nets report} {
   set block [ord::get_db_block]
@@ -63,9 +63,13 @@ proc reroute_nets {nets report} {
         ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
       error "route_clean.tcl: detailed routing stopped with $message"
     }
-    set pin_name [string map {\\ {}} $pin_name]
+    # The database keeps the escapes of bus brackets in instance names, so try the name as printed first
     set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "route_clean.tcl: no instance for pin $pin_name"
     }
