@@ -172,8 +172,9 @@ Review of the interfaces and arithmetic
        changes only on clock edges. The register reset clears at once only
        the port's ready and valid flip-flops, which do not cross.
      - Top bench ``reset``, each reset alone in mid-traffic with an access
-       in the first cycle after it, and the four-state reset simulation
-       (``make xcheck-top``)
+       in the first cycle after it, a read and a write response held
+       through a three-cycle ``rst_reg_n``, and the four-state reset
+       simulation (``make xcheck-top``)
    * - S3
      - A software table load that starts during a rebuild interleaves its
        chain words with the rebuild's, so the tiles end with a mix of two

@@ -331,7 +331,9 @@ The flops are ordered along a serpentine over 2 um bands and the order is
 cut into two equal chains, each from its ``scan_in`` pin to its
 ``scan_out`` pin in place of the RTL's tie. The flops of the two reset
 synchronizers stay off the chains, because their first stage samples an
-asynchronous pin and ``test_mode`` bypasses them. ``SDFHx*`` has only an
+asynchronous pin and ``test_mode`` bypasses them. The register port's
+ready and valid flip-flops (``DFFASRHQNx1``) stay off too, since their
+asynchronous clear has no scan twin. ``SDFHx*`` has only an
 inverting output, so every stage of a hub chain inverts. Chains 0 to 7
 pass through the tiles as the RTL connects them.
 

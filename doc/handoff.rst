@@ -12,6 +12,11 @@ what was not run. The ports, the register map and the port budgets are in
 `Ports and registers <interface.rst>`_ and `Integration notes
 <integration.rst>`_.
 
+This report and its hand-off set describe release 1.0. The hub's RTL on the main branch
+differs from it at the register port's reset and at a window that ends during snapshot
+collection (`Release notes <release.rst>`_). Those changes are not signed off yet, so the
+views below do not include them.
+
 Figures that rest on the SRAM macro's model are estimates. The
 ``fakeram_256x128`` views have a typical timing view only and no power
 model, so every path into or out of an SRAM, the power and the IR drop of

@@ -2,6 +2,26 @@
 Release notes
 =============
 
+Changes after release 1.0
+=========================
+
+Two changes to the hub's RTL follow release 1.0 and are not in it. You get them from the
+main branch, which is not signed off.
+
+- The register port drives ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+  ``s_axi_bvalid`` and ``s_axi_rvalid`` low as soon as ``rst_reg_n`` falls, and keeps them
+  low until the register domain leaves reset. In release 1.0 a response that was waiting
+  stayed valid until the fourth ``clk_reg`` edge after the pin fell, so after a three-cycle
+  reset it was still valid in the first cycle after the release.
+- A window that ends during snapshot collection replaces the window being collected, which
+  is counted in DROPPED. In release 1.0 the estimator kept collecting, so its estimate and
+  tables came from a mixture of the two windows.
+
+The top with these changes has been placed and routed, but one short at the edge of tile
+B0 is still open and the top's sign-off has not been run on it. The hand-off set and every
+figure below are those of release 1.0.
+
+
 Release 1.0
 ===========
 

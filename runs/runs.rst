@@ -67,6 +67,9 @@ top-s96-r15      top    bb5c078    final       +31.8      0         +2.3       0
 top-s96-r15      top    bb5c078    sign-off    +35.4      0         +3.6       0         0      8,109.0      record
 top-s96-h1       top    --         placement   +42.9      0         -22.1      --        --     --           top_size
 top-s96-h1       top    --         global rt   +17.1      0         +5.1       0         --     --           top_size
+tile-s96-r16     tile   3c2bcd4    sign-off    +7.7       0         +5.7       0         0      3,839.7      top_mend_route
+top-s96-r16      top    3c2bcd4    global rt   +6.8       0         +5.0       0         --     --           top_mend_route
+top-s96-r16      top    3c2bcd4    detail rt   --         --        --         0         1      --           top_mend_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -72,7 +72,26 @@ These items stay open, each with its reason:
   scalar checks and late clock-to-output only. Figures that rest on the SRAM model are
   estimates.
 
-RTL freeze is at commit `505e30c`, the last commit that changed `rtl/`.
+RTL freeze of release 1.0 is at commit `505e30c`.
+
+## After release 1.0: not signed off
+
+The main branch holds two changes to the hub's RTL that release 1.0 does not have. The
+register port now drives its readies and valids low as soon as `rst_reg_n` falls, as AXI
+requires of a slave in reset, so no response of a cancelled transaction appears after a
+short reset. A window that ends during snapshot collection now replaces the window being
+collected and is no longer mixed with it, and DROPPED counts one for every window that ends
+while the estimator is busy. The tile is unchanged. The top's benches, coverage and mutants
+pass on this RTL (CI), and the placed top passes sign-off's crossings, structure, equivalence
+and RTL checks (`runs/top_mend_route.rst`).
+
+**The top with these changes is not signed off.** Its layout (run top-s96-r16) reached
+detailed routing with setup +6.8 ps and hold +5.0 ps at global route and no overflow, but
+one M6 short remains at the east edge of tile B0, where a net that runs on M7 along the
+edge drops onto the tile's own metal, and the reroute stage has not yet removed it. The
+top's sign-off and the own checks of the routed hierarchy have not been run on this RTL.
+The targets table above, the release notes and the hand-off report give release 1.0's
+signed-off figures, of the RTL before these changes.
 
 ## Tools
 
