@@ -37,6 +37,64 @@ proc violation_nets {report} {
   return [list $count $nets]
 }
 
+# Read the shorts between a net and a macro's own shapes: macro, layer and box in microns
+proc macro_shorts {report} {
+  set handle [open $report]
+  set shorts {}
+  set type ""
+  set macro ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^violation type:\s*(\S+)} $line -> type]} {
+      set macro ""
+    }
+    if {[regexp {^\s*srcs:.*inst:(\S+)} $line -> name]} {
+      set macro $name
+    }
+    if {$type eq "Short" && $macro ne "" && \
+        [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend shorts [list $macro $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  close $handle
+  return $shorts
+}
+
+# Keep the routing layer above a short's layer off the macro's nearest edge, from 0.3 um inside to
+# 0.05 um outside, along the whole edge. A net that runs on M7 right along a tile's edge and drops
+# to M6 there puts its M6 landing on the tile's own metal, and the router keeps it round after round.
+proc block_shorts {shorts} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set inside [ord::microns_to_dbu 0.3]
+  set outside [ord::microns_to_dbu 0.05]
+  set blockages {}
+  foreach short $shorts {
+    lassign $short macro layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    set inst [$block findInst $macro]
+    if {$layer eq "NULL" || $inst eq "NULL" || [$layer getUpperLayer] eq "NULL" || \
+        [[$layer getUpperLayer] getUpperLayer] eq "NULL"} {
+      error "route_clean.tcl: short on $layer_name with $macro, which the database cannot block"
+    }
+    set above [[$layer getUpperLayer] getUpperLayer]
+    lassign [list [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]] sx1 sy1 sx2 sy2
+    set box [$inst getBBox]
+    set gaps [dict create \
+      west [expr {abs($sx1 - [$box xMin])}] east [expr {abs($sx2 - [$box xMax])}] \
+      south [expr {abs($sy1 - [$box yMin])}] north [expr {abs($sy2 - [$box yMax])}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+    switch $edge {
+      west {set area [list [expr {[$box xMin] - $outside}] [$box yMin] [expr {[$box xMin] + $inside}] [$box yMax]]}
+      east {set area [list [expr {[$box xMax] - $inside}] [$box yMin] [expr {[$box xMax] + $outside}] [$box yMax]]}
+      south {set area [list [$box xMin] [expr {[$box yMin] - $outside}] [$box xMax] [expr {[$box yMin] + $inside}]]}
+      north {set area [list [$box xMin] [expr {[$box yMax] - $inside}] [$box xMax] [expr {[$box yMax] + $outside}]]}
+    }
+    puts "route_clean.tcl: keeping [$above getName] off the $edge edge of $macro, short at $x1 $y1"
+    lappend blockages [odb::dbObstruction_create $block $above {*}$area]
+  }
+  return $blockages
+}
+
 # Reroute nets from new guides. The router can stop on a pin of an untouched net that then has no
 # access point (DRT-1231, seen on the scan enable pin of a sample output register): take that net's wires
 # away too and route again, a few times at most.
@@ -87,6 +145,7 @@ proc reroute_nets {nets report} {
 # alone.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 set rounds 3
+set blockages {}
 for {set round 1} {1} {incr round} {
   lassign [violation_nets $report] count nets
   puts "route_clean.tcl: round $round, $count violations on [llength $nets] signal nets in [file tail $report]"
@@ -99,8 +158,14 @@ for {set round 1} {1} {incr round} {
   if {[llength $nets] == 0} {
     error "route_clean.tcl: $count violations name no signal net"
   }
+  lappend blockages {*}[block_shorts [macro_shorts $report]]
   set report $::env(REPORTS_DIR)/5_route_clean_drc_$round.rpt
   reroute_nets $nets $report
+}
+
+# Take the blockages away again, so that only the wires remain
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
 }
 
 # Check the rerouted nets for antennas, as the routing stage does
