@@ -17,8 +17,9 @@ main branch, which is not signed off.
   is counted in DROPPED. In release 1.0 the estimator kept collecting, so its estimate and
   tables came from a mixture of the two windows.
 
-The top with these changes has been placed and routed, but one short at the edge of tile
-B0 is still open and the top's sign-off has not been run on it. The hand-off set and every
+The top with these changes has been placed and routed and meets setup and hold, but it
+misses sign-off's slew limits on two test-enable pins and on 14 clock pins, so it is not
+signed off. The hand-off set and every
 figure below are those of release 1.0.
 
 

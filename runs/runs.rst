@@ -70,6 +70,7 @@ top-s96-h1       top    --         global rt   +17.1      0         +5.1       0
 tile-s96-r16     tile   3c2bcd4    sign-off    +7.7       0         +5.7       0         0      3,839.7      top_mend_route
 top-s96-r16      top    3c2bcd4    global rt   +6.8       0         +5.0       0         --     --           top_mend_route
 top-s96-r16      top    3c2bcd4    detail rt   --         --        --         0         1      --           top_mend_route
+top-s96-r16      top    08248e4    sign-off    +21.65     0         +4.44      0         --     --           top_mend_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -6,7 +6,8 @@ and valids as soon as ``rst_reg_n`` falls, and a window that ends during snapsho
 replaces the window being collected. The tile did not change. Both levels were rebuilt with
 ``make signoff SIGNOFF_RECORD=--record`` in the project's checkout on a newly installed
 machine (runs ``tile-s96-r16`` and ``top-s96-r16``), at the thread counts fixed in the flow.
-The top has not reached sign-off: its reroute stage leaves one short at the edge of tile B0.
+The top has not reached sign-off: its reroute stage removed the last short only after a
+retry that rerouted most of the design, and the result misses sign-off's slew limits.
 
 
 Tile
@@ -74,11 +75,49 @@ times on this database.
 3. A blockage of ``V6`` along the edge near the short, kept through the rounds, did not move
    it either (three rounds, the same box), so it was taken out again.
 
-The next attempt keeps M7 off the last 0.3 um inside each side of the edge that a short
-touches (and 0.05 um outside it), along the whole edge, while the nets are routed again, and
-removes the blockage before the database is written. No power strap lies in that strip on
-B0's east edge. That run was still in progress when this record was written, so the top's
-sign-off and the own checks of the routed hierarchy have not been run on the mended RTL.
+4. Keeping M7 off the last 0.3 um inside the edge that the short touches (and 0.05 um
+   outside it), along the whole edge, while the nets are routed again, removed the short in
+   one round::
+
+     route_clean.tcl: keeping M7 off the east edge of u_tile_b0, short at 174.5170 287.4240
+     route_clean.tcl: round 2, 0 violations on 0 signal nets in 5_route_clean_drc_1.rpt
+
+   No power strap lies in that strip, and the blockage is removed before the database is
+   written.
+
+The DRT-1231 retry is the weak part of the stage. After the first ``detailed_route`` stopped
+with the error, the second one in the same session started from 14,764 violations in one
+attempt and 1,842 in the next, so it routed most of the design again (65 minutes), and the
+process did not exit after writing its database, with 12 threads still busy. It was stopped
+20 minutes later, make deleted ``5_5_clean.odb`` as a failed target, and the later stages had
+already run from it. The new routes cost the clock nets and one test-enable net:
+
+==================================  ==============  ==============
+Figure                              top-s96-r15     top-s96-r16
+==================================  ==============  ==============
+Tile clock pins at SS               202.9-218.3 ps  246.3-272.6 ps
+Root to tile flop, skew at SS       422.8, 45.1 ps  476.6, 55.6 ps
+Flat func: setup at SS, hold at FF  +21.65, +3.64   +21.65, +4.44
+==================================  ==============  ==============
+
+The top's sign-off on this database, stopped before its DRC ended::
+
+  PASS  slack        45 of 45 items passed
+  FAIL  electrical   9 of 13 items passed
+        fail slew/func/SS: 2 pins over; worst u_estimator.g_channel[0].u_channel.u_difference.u_clock_gate.u_icg/SE 0.3428 ns (at most 0.32), ...
+  FAIL  clocks       14 of 16 items passed
+        fail slew/func/TT: 63.819 ps (at most 60), u_axi_regs.xfer_address[13]$_DFFE_PP_/CLK; 14 of 9513 pins over
+  PASS  lvs, ir, routing, crossings, equiv, rtl, gatesim, structure, placement, grid, power, sdc, constrained, exceptions, corners, macros, mutants, coverage, bench
+
+The own checks ran through ``flat-timing``: floorplan and placed checks passed, flat timing
+passed in both modes, and ``top-clock-check`` failed on the plan's 245 ps at the tile clock
+pins. View agreement, scan shift, the reset simulations and the SLVT count were not run on
+this database. The misses stand in ``signoff/pending``.
+
+The next run should start again from the ECO stage's database with the M7 edge blockage in
+the first round and without the in-session retry: the pin that lost its access point must
+be understood first (it belongs to the sample row, whose clock buffers the ECO stage had just
+swapped to LVT), or the stage must restart in a new process with the pin's net listed.
 
 
 What was checked on the mended RTL
@@ -101,5 +140,6 @@ Hold buffers at global route        392             351
 Setup at global route               -32.8 ps        +6.8 ps
 Hold at global route                +6.6 ps         +5.0 ps
 Violations after detailed route     0               1 (short at B0)
-Sign-off                            PASS            not run
+Violations after the reroute stage  0               0
+Sign-off                            PASS            FAIL (electrical, clocks)
 ==================================  ==============  ==============

@@ -85,11 +85,13 @@ while the estimator is busy. The tile is unchanged. The top's benches, coverage 
 pass on this RTL (CI), and the placed top passes sign-off's crossings, structure, equivalence
 and RTL checks (`runs/top_mend_route.rst`).
 
-**The top with these changes is not signed off.** Its layout (run top-s96-r16) reached
-detailed routing with setup +6.8 ps and hold +5.0 ps at global route and no overflow, but
-one M6 short remains at the east edge of tile B0, where a net that runs on M7 along the
-edge drops onto the tile's own metal, and the reroute stage has not yet removed it. The
-top's sign-off and the own checks of the routed hierarchy have not been run on this RTL.
+**The top with these changes is not signed off.** Its layout (run top-s96-r16) met
+setup and hold at sign-off (45 of 45 slack items; flat setup +21.65 ps at SS, hold +4.44 ps
+at FF), but the stage that reroutes the router's last violations routed most of the design
+again after a router error, and the result misses sign-off's slew limits on two test-enable
+pins (342.8 ps against 320 ps) and on 14 clock pins at TT (63.8 ps against 60 ps). The
+tiles' clock pins rose to 246 to 273 ps against the plan's 245 ps. These misses stand in
+`signoff/pending` with their cause (`runs/top_mend_route.rst`).
 The targets table above, the release notes and the hand-off report give release 1.0's
 signed-off figures, of the RTL before these changes.
 
