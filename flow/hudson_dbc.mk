@@ -116,7 +116,10 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_CHECKS)/grt_gat
 	$(TOP_BACKEND) do-5_2_route
 
 # Fill cells, then the timing repair on the routed database: extract it, then repair a fresh copy
-# of it on those wires. Last, reroute the nets of any violation that detailed routing left.
+# of it on those wires. Last, reroute the nets of any violation that detailed routing left. A
+# reroute that stops on a pin without access names that pin's net, and the reroute starts again in
+# a new session with that net added, three times at most.
+TOP_CLEAN_RETRY_NETS = $(TOP_RESULTS)/5_5_clean_retry_nets.txt
 $(TOP_RESULTS)/5_5_clean.odb: $(TOP_STAMPS)/eco.sha256 | $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_BACKEND) do-5_3_fillcell
 	rm -f $(TOP_RESULTS)/5_4_eco.spef $(TOP_RESULTS)/5_4_eco.odb
@@ -124,8 +127,15 @@ $(TOP_RESULTS)/5_5_clean.odb: $(TOP_STAMPS)/eco.sha256 | $(TOP_RESULTS)/5_2_rout
 	  HUDSON_ECO_INPUT=5_3_fillcell.odb HUDSON_ECO_SPEF=5_4_eco.spef
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  HUDSON_ECO_INPUT=5_3_fillcell.odb HUDSON_ECO_SPEF=5_4_eco.spef HUDSON_ECO_OUTPUT=5_4_eco.odb
-	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_clean.tcl RUN_LOG_NAME_STEM=5_5_clean \
-	  HUDSON_CLEAN_INPUT=5_4_eco.odb HUDSON_CLEAN_OUTPUT=5_5_clean.odb
+	rm -f $(TOP_CLEAN_RETRY_NETS)
+	for session in 1 2 3 4; do \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_clean.tcl RUN_LOG_NAME_STEM=5_5_clean_$$session \
+	    HUDSON_CLEAN_INPUT=5_4_eco.odb HUDSON_CLEAN_OUTPUT=5_5_clean.odb HUDSON_CLEAN_RETRY_NETS=$(TOP_CLEAN_RETRY_NETS) && break; \
+	  found=$$(cat $(TOP_CLEAN_RETRY_NETS) 2>/dev/null | wc -l); \
+	  if [ $$found -ne $$session ] || [ $$session -eq 4 ]; then echo "route_clean: session $$session failed"; exit 1; fi; \
+	  echo "route_clean: session $$session stopped on a pin without access, starting again"; \
+	done
+	test -s $(TOP_RESULTS)/5_5_clean.odb
 
 # Slew repair by flavor swaps on the rerouted database, a stage of its own so that a change to it
 # does not route again

@@ -96,48 +96,68 @@ proc block_shorts {shorts} {
 }
 
 # Reroute nets from new guides. The router can stop on a pin of an untouched net that then has no
-# access point (DRT-1231, seen on the scan enable pin of a sample output register): take that net's wires
-# away too and route again, a few times at most.
+# access point (DRT-1231, seen on the scan enable pin of a sample output register). Record that net
+# and stop, so that the stage starts again in a new session with its wires taken away too. A second
+# detailed_route in the session that stopped read every wire twice and reported 14,794 violations.
 proc reroute_nets {nets report} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    global_route -start_incremental
-    foreach net $nets {
-      puts "route_clean.tcl: rerouting [$net getName]"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  global_route -start_incremental
+  foreach net $nets {
+    puts "route_clean.tcl: rerouting [$net getName]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    global_route -end_incremental
-    set output ""
-    set failed [catch {
-      tee -variable output [list detailed_route -output_drc $report \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-    } message]
-    if {!$failed} {
-      return
-    }
-    if {$message ne "DRT-1231" || $attempt >= 4 || \
-        ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-      error "route_clean.tcl: detailed routing stopped with $message"
-    }
-    # The database keeps the escapes of bus brackets in instance names, so try the name as printed first
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "route_clean.tcl: no instance for pin $pin_name"
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "route_clean.tcl: pin $pin_name has no net"
-    }
-    puts "route_clean.tcl: $pin_name had no access point, rerouting its net too"
-    lappend nets [$iterm getNet]
   }
+  global_route -end_incremental
+  set output ""
+  set failed [catch {
+    tee -variable output [list detailed_route -output_drc $report \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  } message]
+  if {!$failed} {
+    return
+  }
+  if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error "route_clean.tcl: detailed routing stopped with $message"
+  }
+
+  # The database keeps the escapes of bus brackets in instance names, so try the name as printed first
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "route_clean.tcl: no instance for pin $pin_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "route_clean.tcl: pin $pin_name has no net"
+  }
+  set handle [open $::env(HUDSON_CLEAN_RETRY_NETS) a]
+  puts $handle [[$iterm getNet] getName]
+  close $handle
+  error "route_clean.tcl: $pin_name had no access point, its net [[$iterm getNet] getName] is rerouted too in the next session"
+}
+
+# Read the nets that earlier sessions of this stage found on pins without access
+proc retry_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![file exists $::env(HUDSON_CLEAN_RETRY_NETS)]} {
+    return $nets
+  }
+  set handle [open $::env(HUDSON_CLEAN_RETRY_NETS)]
+  foreach name [split [string trim [read $handle]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route_clean.tcl: net $name of [file tail $::env(HUDSON_CLEAN_RETRY_NETS)] is not in the database"
+    }
+    lappend nets $net
+  }
+  close $handle
+  return $nets
 }
 
 # Reroute the violating nets from their guides, a few rounds at most. A short that the router
@@ -151,6 +171,17 @@ for {set round 1} {1} {incr round} {
   puts "route_clean.tcl: round $round, $count violations on [llength $nets] signal nets in [file tail $report]"
   if {$count == 0} {
     break
+  }
+  if {$round == 1} {
+    set extra [retry_nets]
+    if {[llength $extra] > 0} {
+      puts "route_clean.tcl: [llength $extra] nets without pin access in an earlier session"
+      foreach net $extra {
+        if {$net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
   }
   if {$round > $rounds} {
     error "route_clean.tcl: $count violations left after $rounds rounds"
