@@ -306,14 +306,20 @@ set_layer_rc -layer M7 -capacitance 3.5E-01
 # stood 26 ps before the routed mean.
 set ::clock_tree_built 1
 read_sdc $::env(HUDSON_SDC)
-set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
-# Repair slew and capacitance, then setup and hold, on global-route parasitics
+# Repair slew and capacitance on global-route parasitics with test_mode free. The resizer leaves
+# alone a net whose driver the timer holds constant, and with test_mode at 0 the test-mode net to
+# the estimator's clock gates kept 361 ps of slew against the limit of 320 ps, which sign-off
+# measures in both modes (sixteenth pass).
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
 route_changes
+
+# Hold test_mode at 0 again, as from the clock tree step on, then repair setup and hold
+set_case_analysis 0 [get_ports test_mode]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 repair_timing_helper
 route_changes
 report_worst_slack -max -digits 1
