@@ -43,12 +43,43 @@ proc port_register_pins {ports} {
   return [lmap name [dict keys $pins] {get_pins $name}]
 }
 
+# Split pins at the widest gap along the longer side of their box until each group lies within span um
+proc span_groups {pins span} {
+  set points [lmap pin $pins {pin_location $pin}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] == 1 || max($width, $height) <= $span} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
+  set cut 1
+  set widest -1.0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set gap [expr {[lindex $points [lindex $order $index] $axis] - [lindex $points [lindex $order [expr {$index - 1}]] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set sorted [lmap index $order {lindex $pins $index}]
+  return [concat [span_groups [lrange $sorted 0 [expr {$cut - 1}]] $span] [span_groups [lrange $sorted $cut end] $span]]
+}
+
 # Build a balanced binary tree over the pins, split across the longer side of their box at each
-# level down to groups of at most size pins, and return its top buffer
-proc row_tree {pins cell size name} {
+# level down to groups of at most size pins, and return the buffers at its top. A group wider than
+# span um gets a leaf buffer for each part, all at the same depth.
+proc row_tree {pins cell size span name} {
   set points [lmap pin $pins {pin_location $pin}]
   if {[llength $pins] <= $size} {
-    return [buffer_loads $pins $cell [centroid $points] ${name}_leaf]
+    set leaves {}
+    foreach group [span_groups $pins $span] {
+      set suffix [expr {[llength $leaves] ? "_[llength $leaves]" : ""}]
+      lappend leaves [buffer_loads $group $cell [centroid [lmap pin $group {pin_location $pin}]] ${name}_leaf$suffix]
+    }
+    return $leaves
   }
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
@@ -57,10 +88,10 @@ proc row_tree {pins cell size name} {
   set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
   set pins [lmap index $order {lindex $pins $index}]
   set half [expr {[llength $pins] / 2}]
-  set first [row_tree [lrange $pins 0 [expr {$half - 1}]] $cell $size ${name}_0]
-  set second [row_tree [lrange $pins $half end] $cell $size ${name}_1]
-  set points [list [cell_location $first] [cell_location $second]]
-  return [buffer_loads [list [buffer_input $first] [buffer_input $second]] $cell [centroid $points] $name]
+  set children [concat [row_tree [lrange $pins 0 [expr {$half - 1}]] $cell $size $span ${name}_0] \
+    [row_tree [lrange $pins $half end] $cell $size $span ${name}_1]]
+  set points [lmap child $children {cell_location $child}]
+  return [list [buffer_loads [lmap child $children {buffer_input $child}] $cell [centroid $points] $name]]
 }
 
 proc cell_location {cell} {
@@ -89,7 +120,15 @@ proc port_tree {ports clock offset name} {
     dict set ::port_tree_pins [get_full_name $pin] 1
   }
   to_port_net $pins $clock
-  set top [row_tree $pins $trunk_cell 16 $name]
+
+  # Keep each leaf within 40 um. The register port's registers stand by the west edge and, for the
+  # read data and the responses, about 150 um east of it, and a leaf of 12 that took in both groups
+  # read 72 ps of clock slew at SS and 63.9 ps at TT, against 60 ps (sixteenth pass).
+  set tops [row_tree $pins $trunk_cell 16 40.0 $name]
+  if {[llength $tops] != 1} {
+    error "port_registers.tcl: $name has [llength $tops] top buffers, expected one"
+  }
+  set top [lindex $tops 0]
   set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set root_point [list [expr {[ord::dbu_to_microns [$box xMin]] + [lindex $offset 0]}] \
     [expr {[ord::dbu_to_microns [$box yMin]] + [lindex $offset 1]}]]
