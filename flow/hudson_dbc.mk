@@ -43,8 +43,9 @@ TOP_CTS_INPUTS = flow/hudson_dbc/backend.mk flow/hudson_dbc/cts.mk flow/hudson_d
 TOP_ROUTE_INPUTS = flow/hudson_dbc/route.mk flow/hudson_dbc/grt_rules.tcl flow/hudson_dbc/lane_repeaters.tcl \
   flow/hudson_dbc/grt_balance.tcl flow/hudson_dbc/grt_hold.tcl
 TOP_ECO_INPUTS = flow/hudson_dbc/eco.mk flow/hudson_dbc/route_eco.tcl flow/hudson_dbc/route_eco_apply.tcl \
-  flow/hudson_dbc/route_clean.tcl flow/hudson_dbc/final_rc.tcl flow/hudson_dbc/final_report.tcl
-TOP_DRV_INPUTS = flow/hudson_dbc/route_drv.tcl
+  flow/hudson_dbc/route_eco_size.tcl flow/hudson_dbc/slew_common.tcl flow/hudson_dbc/route_clean.tcl \
+  flow/hudson_dbc/final_rc.tcl flow/hudson_dbc/final_report.tcl
+TOP_DRV_INPUTS = flow/hudson_dbc/route_drv.tcl flow/hudson_dbc/slew_common.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-check \
   top-check-bad top-figures top-clean top-force
@@ -116,9 +117,11 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_CHECKS)/grt_gat
 	$(TOP_BACKEND) do-5_2_route
 
 # Fill cells, then the timing repair on the routed database: extract it, then repair a fresh copy
-# of it on those wires. Last, reroute the nets of any violation that detailed routing left. A
-# reroute that stops on a pin without access names that pin's net, and the reroute starts again in
-# a new session with that net added, three times at most.
+# of it on those wires, and size up the drivers of nets over their slew limit. Last, reroute the
+# nets of the sized cells and of any violation that detailed routing left. A reroute that stops on
+# a pin without access names that pin's net, and the reroute starts again in a new session with
+# that net added, three times at most.
+TOP_SIZE_NETS = $(TOP_RESULTS)/5_4_size_nets.txt
 TOP_CLEAN_RETRY_NETS = $(TOP_RESULTS)/5_5_clean_retry_nets.txt
 $(TOP_RESULTS)/5_5_clean.odb: $(TOP_STAMPS)/eco.sha256 | $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_BACKEND) do-5_3_fillcell
@@ -127,10 +130,15 @@ $(TOP_RESULTS)/5_5_clean.odb: $(TOP_STAMPS)/eco.sha256 | $(TOP_RESULTS)/5_2_rout
 	  HUDSON_ECO_INPUT=5_3_fillcell.odb HUDSON_ECO_SPEF=5_4_eco.spef
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  HUDSON_ECO_INPUT=5_3_fillcell.odb HUDSON_ECO_SPEF=5_4_eco.spef HUDSON_ECO_OUTPUT=5_4_eco.odb
+	rm -f $(TOP_RESULTS)/5_4_size.odb $(TOP_SIZE_NETS)
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_eco_size.tcl RUN_LOG_NAME_STEM=5_4_size \
+	  HUDSON_SIZE_INPUT=5_4_eco.odb HUDSON_ECO_SPEF=5_4_eco.spef HUDSON_SIZE_OUTPUT=5_4_size.odb \
+	  HUDSON_SIZE_NETS=$(TOP_SIZE_NETS)
 	rm -f $(TOP_CLEAN_RETRY_NETS)
 	for session in 1 2 3 4; do \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_clean.tcl RUN_LOG_NAME_STEM=5_5_clean_$$session \
-	    HUDSON_CLEAN_INPUT=5_4_eco.odb HUDSON_CLEAN_OUTPUT=5_5_clean.odb HUDSON_CLEAN_RETRY_NETS=$(TOP_CLEAN_RETRY_NETS) && break; \
+	    HUDSON_CLEAN_INPUT=5_4_size.odb HUDSON_CLEAN_OUTPUT=5_5_clean.odb HUDSON_CLEAN_ECO_NETS=$(TOP_SIZE_NETS) \
+	    HUDSON_CLEAN_RETRY_NETS=$(TOP_CLEAN_RETRY_NETS) && break; \
 	  found=$$(cat $(TOP_CLEAN_RETRY_NETS) 2>/dev/null | wc -l); \
 	  if [ $$found -ne $$session ] || [ $$session -eq 4 ]; then echo "route_clean: session $$session failed"; exit 1; fi; \
 	  echo "route_clean: session $$session stopped on a pin without access, starting again"; \

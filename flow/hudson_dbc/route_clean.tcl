@@ -141,18 +141,21 @@ proc reroute_nets {nets report} {
   error "route_clean.tcl: $pin_name had no access point, its net [[$iterm getNet] getName] is rerouted too in the next session"
 }
 
-# Read the nets that earlier sessions of this stage found on pins without access
-proc retry_nets {} {
+# Read a file of net names, one a line, that another step or an earlier session of this one wrote
+proc listed_nets {path} {
   set block [ord::get_db_block]
   set nets {}
-  if {![file exists $::env(HUDSON_CLEAN_RETRY_NETS)]} {
+  if {![file exists $path]} {
     return $nets
   }
-  set handle [open $::env(HUDSON_CLEAN_RETRY_NETS)]
+  set handle [open $path]
   foreach name [split [string trim [read $handle]] \n] {
+    if {$name eq ""} {
+      continue
+    }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "route_clean.tcl: net $name of [file tail $::env(HUDSON_CLEAN_RETRY_NETS)] is not in the database"
+      error "route_clean.tcl: net $name of [file tail $path] is not in the database"
     }
     lappend nets $net
   }
@@ -160,28 +163,27 @@ proc retry_nets {} {
   return $nets
 }
 
-# Reroute the violating nets from their guides, a few rounds at most. A short that the router
-# leaves on a net beside a tile edge (one on the fourteenth pass) goes once the net is routed again
-# alone.
+# Reroute the violating nets from their guides, a few rounds at most, and in the first round the
+# nets of the cells that the sizing step moved and those found on pins without access. A short
+# that the router leaves on a net beside a tile edge (one on the fourteenth pass) goes once the net
+# is routed again alone.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 set rounds 3
 set blockages {}
+set listed [concat [listed_nets $::env(HUDSON_CLEAN_ECO_NETS)] [listed_nets $::env(HUDSON_CLEAN_RETRY_NETS)]]
 for {set round 1} {1} {incr round} {
   lassign [violation_nets $report] count nets
   puts "route_clean.tcl: round $round, $count violations on [llength $nets] signal nets in [file tail $report]"
-  if {$count == 0} {
-    break
-  }
   if {$round == 1} {
-    set extra [retry_nets]
-    if {[llength $extra] > 0} {
-      puts "route_clean.tcl: [llength $extra] nets without pin access in an earlier session"
-      foreach net $extra {
-        if {$net ni $nets} {
-          lappend nets $net
-        }
+    foreach net $listed {
+      if {$net ni $nets} {
+        lappend nets $net
       }
     }
+    puts "route_clean.tcl: [llength $listed] nets listed by the sizing step and earlier sessions"
+  }
+  if {$count == 0 && ($round > 1 || [llength $listed] == 0)} {
+    break
   }
   if {$round > $rounds} {
     error "route_clean.tcl: $count violations left after $rounds rounds"

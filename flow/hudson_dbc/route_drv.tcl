@@ -11,19 +11,7 @@ read_sdc $::env(HUDSON_SDC)
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Return the pins over their slew limit, from the timer's own report
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $report \n] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
+source $::env(HUDSON_FLOW)/slew_common.tcl
 
 # Swap the driver of each net over its slew limit to SLVT, which shares the layout, where its hold
 # slack allows. Detailed routing can leave a long repeater net a few ps over the limit that the
@@ -32,13 +20,7 @@ set hold_margin $::env(HUDSON_ECO_HOLD_MARGIN_PS)
 set violators [slew_violators]
 puts "route_drv.tcl: [llength $violators] pins over their slew limit"
 foreach name $violators {
-  # Look the pin up by its exact name, since get_pins would read a bus bit such as x[3] as a pattern
-  set pin [sta::find_pin $name]
-  if {$pin eq "" || $pin eq "NULL"} {
-    error "route_drv.tcl: pin $name of the slew report is not in the design"
-  }
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set driver [slew_driver $name]
   if {![llength $driver]} {
     puts "route_drv.tcl: $name has no driving cell pin, left alone"
     continue
