@@ -269,8 +269,8 @@ puts [format "grt_balance.tcl: sample row %.1f ps against the mean at %.1f ps" [
 # synchronizers sat 105 um from their leaf buffer, and their clock edge read 66.8 ps at TT against
 # 60 ps. Where every load of a net is slow, the buffer repeats the net. The limit is taken at SS on
 # global-route wires, which read low: 11 registers behind a difference engine's clock gate read
-# up to 69.9 ps here and 69.3 ps at TT extracted (eighteenth pass), where 60 ps at TT is about
-# 68 ps at SS.
+# up to 60.1 ps here and 73.5 ps at SS (69.3 ps at TT) extracted (eighteenth pass), where 60 ps
+# at TT is about 68 ps at SS.
 set split_cell BUFx16f_ASAP7_75t_SL
 set slew_limit_ps 58.0
 set slow [dict create]
