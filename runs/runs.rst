@@ -71,6 +71,10 @@ tile-s96-r16     tile   3c2bcd4    sign-off    +7.7       0         +5.7       0
 top-s96-r16      top    3c2bcd4    global rt   +6.8       0         +5.0       0         --     --           top_mend_route
 top-s96-r16      top    3c2bcd4    detail rt   --         --        --         0         1      --           top_mend_route
 top-s96-r16      top    08248e4    sign-off    +21.65     0         +4.44      0         --     --           top_mend_route
+top-s96-r17      top    9226534    sign-off    +53.6      0         +5.0       0         --     --           top_mend_route
+top-s96-r18      top    82528ea    global rt   +3.9       0         +5.7       0         --     --           top_mend_route
+top-s96-r18      top    82528ea    final       +47.4      0         +0.2       0         0      7,925.7      top_mend_route
+top-s96-r18      top    82528ea    sign-off    +47.4      0         +5.0       0         0      7,925.7      top_mend_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

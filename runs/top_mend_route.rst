@@ -6,8 +6,10 @@ and valids as soon as ``rst_reg_n`` falls, and a window that ends during snapsho
 replaces the window being collected. The tile did not change. Both levels were rebuilt with
 ``make signoff SIGNOFF_RECORD=--record`` in the project's checkout on a newly installed
 machine (runs ``tile-s96-r16`` and ``top-s96-r16``), at the thread counts fixed in the flow.
-The top has not reached sign-off: its reroute stage removed the last short only after a
-retry that rerouted most of the design, and the result misses sign-off's slew limits.
+Two more runs of the top followed from the tree step (``top-s96-r17`` from the repair on the
+routed database, ``top-s96-r18`` from the clock tree). The top has not reached sign-off: the
+third run misses sign-off's slew limit on one data pin and its clock slew limit on 11 clock
+pins, and the plan's 245 ps at the tile clock pins.
 
 
 Tile
@@ -90,7 +92,8 @@ with the error, the second one in the same session started from 14,764 violation
 attempt and 1,842 in the next, so it routed most of the design again (65 minutes), and the
 process did not exit after writing its database, with 12 threads still busy. It was stopped
 20 minutes later, make deleted ``5_5_clean.odb`` as a failed target, and the later stages had
-already run from it. The new routes cost the clock nets and one test-enable net:
+already run from it. Its figures against the run of record were these (the next run showed
+that neither the clock pins nor the slew misses came from this reroute):
 
 ==================================  ==============  ==============
 Figure                              top-s96-r15     top-s96-r16
@@ -115,9 +118,127 @@ pins. View agreement, scan shift, the reset simulations and the SLVT count were 
 this database. The misses stand in ``signoff/pending``.
 
 The next run should start again from the ECO stage's database with the M7 edge blockage in
-the first round and without the in-session retry: the pin that lost its access point must
-be understood first (it belongs to the sample row, whose clock buffers the ECO stage had just
-swapped to LVT), or the stage must restart in a new process with the pin's net listed.
+the first round and without the in-session retry.
+
+
+Run top-s96-r17: the reroute stage in new sessions
+--------------------------------------------------
+
+The reroute stage now records the net of a pin without access point and stops, and make
+starts the stage again in a new session with that net added (commit ``9226534``). From the
+ECO stage's database of the sixteenth pass, the first session stopped as before, and the
+second on another scan-enable pin::
+
+  [ERROR DRT-1231] Pin u_aligner.smp_data\[130\]$_DFF_P_/SE does not have access point
+  [ERROR DRT-1231] Pin g_channel\[1\].u_table_ram.buffer_address\[2\]$_DFFE_PP_/SE does not have access point
+
+The third session rerouted ``net7282`` (the short at tile B0's edge, with M7 kept off that
+edge), ``net8572`` and ``net8631`` in 27 minutes, from 53 violations after the first
+iteration to none::
+
+  route_clean.tcl: round 2, 0 violations on 0 signal nets in 5_route_clean_drc_1.rpt
+
+Sign-off's timing checks on the result (``--only clocks,electrical,slack``) gave setup
++53.6 ps and hold +5.0 ps, with the same two misses as the sixteenth pass: max slew 342.6 ps
+on the test-enable pins of the two difference engines' clock gates, and clock slew 63.9 ps
+at TT on 14 pins. ``top-clock-check`` read the tile clock pins at 246.5 to 272.6 ps again.
+None of the three came from the reroute, and each was traced to its cause:
+
+* The test-enable net ``net8513`` (``place8517``, 10 loads over 143 by 102 um, 56.5 fF of
+  wire) read 361 ps already on global-route wires. The repair at global route ran with
+  ``test_mode`` held at 0, and the resizer leaves alone a net whose driver the timer holds
+  constant. Slew and capacitance are now repaired with ``test_mode`` free, and it is held at
+  0 again for the timing repair (commit ``e04ae44``).
+* The 14 clock pins belong to one leaf of the register port's own tree,
+  ``clk_reg_port_0_0_1_leaf``, with 12 registers from x = 6 to 155 um: the address and state
+  registers at the west edge and the read data and response registers by the register file.
+  The tree halves its registers by count, and this leaf took in both groups (72.0 ps at SS).
+  A leaf wider than 40 um is now split at its widest gap into leaves at the same depth
+  (commit ``82528ea``). The port tree's arrivals after the tree step went from 421.2-480.7 ps
+  to 413.4-463.7 ps.
+* The tile clock pins follow the hub. The top's tree delays them until the tile flops'
+  mean meets the hub registers' mean (R1), and the hub's ``clk_core`` registers arrive at
+  428.4 ps, against 400.8 ps in the run of record. The plan's 245 ps then cannot be met
+  without a faster hub tree.
+
+
+Run top-s96-r18: from the clock tree with both mends
+----------------------------------------------------
+
+The tree step, global route and everything after ran again. Global routing passed its gate::
+
+  overflow 0   setup_ws_ps 3.884   hold_ws_ps 5.677   hold_patch_buffers 351
+
+Detailed routing ended with no violation (its last counts 81, 9, 9 and 0), so the
+reroute stage had nothing to do. The repair on the routed database swapped 17 cells (setup
++47.4 ps, hold +5.0 ps in its own timing). The slew stage found five pins over the limit and
+mended four by SLVT swaps. The fifth is the end of a 153 um sample wire from tile A0 to the
+sample row (``net7924``, 32.7 fF), driven by a ``BUFx3`` that global routing had put within
+four fifths of the limit::
+
+  place7927/A                           320.00  330.89  -10.89 (VIOLATED)
+
+.. figure:: top_route_mend.png
+   :width: 600
+
+   The routed top of run ``top-s96-r18``, drawn from its GDS with the tiles as outlines and
+   the M8 and M9 supply mesh left out.
+
+The top's sign-off (``signoff run signoff/hudson_dbc.toml -j 10 --record``)::
+
+  SIGNOFF OPEN hudson_dbc (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+  OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst place7927/A 0.3309 ns (at most 0.32)
+        fail slew/shift/SS: 1 pins over; worst place7927/A 0.3309 ns (at most 0.32)
+  OPEN  clocks       14 of 16 items passed
+        fail slew/func/TT: 69.316 ps (at most 60), u_estimator.g_channel[1].u_channel.u_difference.g_order[5].value[9]$_DFF_P_/CLK; 11 of 9513 pins over
+  PASS  slack        45 of 45 items passed
+  PASS  drc, lvs, ir, routing, crossings, equiv, rtl, gatesim, structure, placement, grid, power, sdc, constrained,
+        exceptions, corners, macros, mutants, coverage, bench, design, size, parasitics, levels, goals, lock
+  figures: setup_slack_ns=0.047356 hold_slack_ns=0.00504 cell_area_um2=7484.7 synth_cells=39078 power_mw=198.13
+
+The run wrote its figures to ``runs/signoff.csv``, which was put back to release 1.0's
+figures, since this run is not signed off.
+
+The 11 clock pins over the limit are 11 of the 12 loads of one leaf behind the clock gate of
+channel 1's difference engine (``clknet_4_4_0_u_estimator.g_channel[1].u_channel.u_difference.engine_clk``,
+22.1 fF of wire). Extracted, they read 67.3 to 73.5 ps at SS and up to 69.3 ps at TT. On
+global-route wires the same leaf read at most 60.1 ps, under the 70 ps from which global
+routing splits slow loads off, so the estimate was about a fifth low.
+
+The own checks of the routed hierarchy::
+
+  floorplan and placed checks       pass
+  flat timing, func                 setup +21.65 ps at SS, hold +5.04 ps at FF (PASS)
+  flat timing, shift                hold +5.59 ps at FF (PASS)
+  view agreement                    setup within 6.12 ps, hold within 6.37 ps at SS and 7.66 ps at FF (PASS)
+  top-clock-check, SS               tile clock pins 243.3-275.0 ps against 245 ps (FAIL); tile flops
+                                    418.0-479.0 ps, skew 61.0 ps, within 595 ps and 100 ps
+  top-clock-check, TT               tile clock pins up to 220.2 ps (PASS)
+  scan shift                        12,337 bits through every chain, 0 errors (PASS)
+  reset simulations (tile, top)     0 unknown control outputs (PASS)
+  SLVT share                        tile 13.57%, top 7.80% (PASS)
+
+==================================  ==============  ==============  ==============
+Figure                              top-s96-r15     top-s96-r17     top-s96-r18
+==================================  ==============  ==============  ==============
+Setup, hold at sign-off             +35.4, +3.6     +53.6, +5.0     +47.4, +5.0    
+Max slew misses (320 ps)            0               2 (342.6 ps)    1 (330.9 ps)
+Clock slew misses at TT (60 ps)     0               14 (63.9 ps)    11 (69.3 ps)
+Tile clock pins at SS               202.9-218.3 ps  246.5-272.6 ps  243.3-275.0 ps
+Root to tile flop, skew at SS       422.8, 45.1 ps  --              479.0, 61.0 ps
+Flat func: setup at SS, hold at FF  +21.65, +3.64   --              +21.65, +5.04
+Standard-cell area                  8,109.0 um2     --              7,925.7 um2
+==================================  ==============  ==============  ==============
+
+Two changes follow from this run and have not yet been through sign-off. A step on the
+routed database sizes up the driver of a net over its slew limit that a flavor swap cannot
+mend, legalizes the sized cells alone and has the reroute stage route their nets (commit
+``34eba36``). Run on this run's database it took ``place7928`` from ``BUFx3`` to ``BUFx12``
+(286.5 ps) and four inverters and buffers one size up, moving five cells by 1.1 um in all.
+Global routing now splits clock loads off from 58 ps at SS (commit ``2a978f1``). On the same
+tree that split 7 of the 12 loads of that leaf (up to 60.1 ps), so the other five, which
+extracted at 67.3 to 69.7 ps at SS, may still miss by a few ps at TT.
 
 
 What was checked on the mended RTL

@@ -82,18 +82,25 @@ requires of a slave in reset, so no response of a cancelled transaction appears 
 short reset. A window that ends during snapshot collection now replaces the window being
 collected and is no longer mixed with it, and DROPPED counts one for every window that ends
 while the estimator is busy. The tile is unchanged. The top's benches, coverage and mutants
-pass on this RTL (CI), and the placed top passes sign-off's crossings, structure, equivalence
-and RTL checks (`runs/top_mend_route.rst`).
+pass on this RTL (CI).
 
-**The top with these changes is not signed off.** Its layout (run top-s96-r16) met
-setup and hold at sign-off (45 of 45 slack items; flat setup +21.65 ps at SS, hold +4.44 ps
-at FF), but the stage that reroutes the router's last violations routed most of the design
-again after a router error, and the result misses sign-off's slew limits on two test-enable
-pins (342.8 ps against 320 ps) and on 14 clock pins at TT (63.8 ps against 60 ps). The
-tiles' clock pins rose to 246 to 273 ps against the plan's 245 ps. These misses stand in
-`signoff/pending` with their cause (`runs/top_mend_route.rst`).
-The targets table above, the release notes and the hand-off report give release 1.0's
-signed-off figures, of the RTL before these changes.
+**The top with these changes is not signed off.** Its latest layout (run top-s96-r18,
+`runs/top_mend_route.rst`, picture `runs/top_route_mend.png`) passed 27 of sign-off's
+checks, DRC and LVS among them, with setup +47.4 ps and hold +5.0 ps, and passed flat
+timing (setup +21.65 ps at SS, hold +5.04 ps at FF), view agreement (within 7.66 ps), scan
+shift, the reset simulations and the SLVT count (top 7.80%). It misses three items, which
+stand in `signoff/pending` with their cause:
+
+| Item | Limit | Run top-s96-r18 |
+|---|---|---|
+| Max slew, `place7927/A` (a sample wire from tile A0) | 320 ps | 330.9 ps at SS |
+| Clock slew, 11 registers behind one clock gate | 60 ps at TT | 69.3 ps |
+| Tile clock pins (plan) | 245 ps | 243.3 to 275.0 ps at SS; root to tile flop 479.0 ps and skew 61.0 ps, within 595 ps and 100 ps |
+
+The flow now sizes up, on the routed database, a driver whose net is over the slew limit
+and splits slow clock loads off at global route from a lower estimate. Neither has been
+through sign-off yet. The targets table above, the release notes and the hand-off report
+give release 1.0's signed-off figures, of the RTL before these changes.
 
 ## Tools
 
