@@ -17,12 +17,11 @@ main branch, which is not signed off.
   is counted in DROPPED. In release 1.0 the estimator kept collecting, so its estimate and
   tables came from a mixture of the two windows.
 
-The top with these changes has been placed, routed and run through sign-off (run
-``top-s96-r18``). It meets setup and hold and passes DRC, LVS and flat timing, but it
-misses sign-off's slew limit on one sample wire (330.9 ps against 320 ps) and its clock slew
-limit on 11 registers (69.3 ps at TT against 60 ps), and its tile clock pins arrive later
-than the plan's 245 ps, so it is not signed off. The hand-off set and every figure below are
-those of release 1.0.
+The top with these changes has been placed and routed. Its latest layout (run
+``top-s96-r19``) meets setup and hold and passes sign-off's slew and clock slew limits, but
+its full sign-off has not been run, and its tile clock pins arrive later than the plan's
+245 ps (274.7 ps at SS), so it is not signed off. The hand-off set and every figure below
+are those of release 1.0.
 
 
 Release 1.0

@@ -6,10 +6,11 @@ and valids as soon as ``rst_reg_n`` falls, and a window that ends during snapsho
 replaces the window being collected. The tile did not change. Both levels were rebuilt with
 ``make signoff SIGNOFF_RECORD=--record`` in the project's checkout on a newly installed
 machine (runs ``tile-s96-r16`` and ``top-s96-r16``), at the thread counts fixed in the flow.
-Two more runs of the top followed from the tree step (``top-s96-r17`` from the repair on the
-routed database, ``top-s96-r18`` from the clock tree). The top has not reached sign-off: the
-third run misses sign-off's slew limit on one data pin and its clock slew limit on 11 clock
-pins, and the plan's 245 ps at the tile clock pins.
+Three more runs of the top followed (``top-s96-r17`` from the repair on the routed
+database, ``top-s96-r18`` from the clock tree, ``top-s96-r19`` from global route). The top has
+not reached sign-off: the last run passes sign-off's slack, electrical and clock checks, its
+full sign-off had not finished when this record was written, and it misses the plan's 245 ps
+at the tile clock pins.
 
 
 Tile
@@ -178,12 +179,6 @@ four fifths of the limit::
 
   place7927/A                           320.00  330.89  -10.89 (VIOLATED)
 
-.. figure:: top_route_mend.png
-   :width: 600
-
-   The routed top of run ``top-s96-r18``, drawn from its GDS with the tiles as outlines and
-   the M8 and M9 supply mesh left out.
-
 The top's sign-off (``signoff run signoff/hudson_dbc.toml -j 10 --record``)::
 
   SIGNOFF OPEN hudson_dbc (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
@@ -231,14 +226,52 @@ Flat func: setup at SS, hold at FF  +21.65, +3.64   --              +21.65, +5.0
 Standard-cell area                  8,109.0 um2     --              7,925.7 um2
 ==================================  ==============  ==============  ==============
 
-Two changes follow from this run and have not yet been through sign-off. A step on the
+Two changes follow from this run, and the next run took both. A step on the
 routed database sizes up the driver of a net over its slew limit that a flavor swap cannot
 mend, legalizes the sized cells alone and has the reroute stage route their nets (commit
 ``34eba36``). Run on this run's database it took ``place7928`` from ``BUFx3`` to ``BUFx12``
 (286.5 ps) and four inverters and buffers one size up, moving five cells by 1.1 um in all.
-Global routing now splits clock loads off from 58 ps at SS (commit ``2a978f1``). On the same
-tree that split 7 of the 12 loads of that leaf (up to 60.1 ps), so the other five, which
-extracted at 67.3 to 69.7 ps at SS, may still miss by a few ps at TT.
+Global routing now splits clock loads off from 58 ps at SS (commit ``2a978f1``).
+
+
+Run top-s96-r19: sizing on the routed database and a lower clock split
+----------------------------------------------------------------------
+
+Global route and everything after ran again with the two changes above (commit
+``54113a0`` differs only in a comment). Global routing split 7 of the 12 loads of the slow
+leaf off (up to 60.1 ps) and passed its gate with the same figures as the eighteenth pass.
+Detailed routing left no violation. The sizing step found three pins over the slew limit
+and sized their drivers::
+
+  route_eco_size.tcl: place7927/A driven by place7928, BUFx3_ASAP7_75t_L to BUFx10_ASAP7_75t_L, slew 284.6 ps, hold 254.5 ps
+  route_eco_size.tcl: 3 drivers sized, 6 nets to reroute
+
+The reroute stage needed three sessions: the first two stopped on DRT-1231 at the scan-enable
+pins of ``u_aligner.smp_data[130]`` and ``u_estimator.g_channel[0].u_channel.sram_wdata[53]``,
+and the third routed the six nets and both scan-enable nets clean. The slew stage then found
+no pin over its limit. The final report read setup +64.9 ps and hold +0.2 ps, with
+7,926.1 um2 of standard cells.
+
+Sign-off's timing checks on this database (``--only clocks,electrical,slack``)::
+
+  FAIL  electrical   13 of 14 items passed
+        fail pending/*: nothing fails under the pending row hudson_dbc:electrical: remove the row
+  PASS  slack        45 of 45 items passed
+  FAIL  clocks       16 of 17 items passed
+        fail pending/*: nothing fails under the pending row hudson_dbc:clocks: remove the row
+  figures: period_ns=0.94117 setup_slack_ns=0.064904 hold_slack_ns=0.005015
+
+so both rows were taken out of ``signoff/pending``. ``top-clock-check`` still fails at SS
+on the plan's figure (tile clock pins up to 274.7 ps, 34.3 ps apart; tile flops 415.1 to
+478.8 ps, skew 63.6 ps; hub ``clk_core`` registers at 427.0 ps, 21.8 ps before the tile
+flops' mean). The full sign-off, flat timing, view agreement, scan shift and the SLVT count
+were not run on this database when this record was written.
+
+.. figure:: top_route_mend.png
+   :width: 600
+
+   The routed top of run ``top-s96-r19``, drawn from its GDS with the tiles as outlines and
+   the M8 and M9 supply mesh left out.
 
 
 What was checked on the mended RTL

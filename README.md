@@ -84,23 +84,24 @@ collected and is no longer mixed with it, and DROPPED counts one for every windo
 while the estimator is busy. The tile is unchanged. The top's benches, coverage and mutants
 pass on this RTL (CI).
 
-**The top with these changes is not signed off.** Its latest layout (run top-s96-r18,
-`runs/top_mend_route.rst`, picture `runs/top_route_mend.png`) passed 27 of sign-off's
-checks, DRC and LVS among them, with setup +47.4 ps and hold +5.0 ps, and passed flat
-timing (setup +21.65 ps at SS, hold +5.04 ps at FF), view agreement (within 7.66 ps), scan
-shift, the reset simulations and the SLVT count (top 7.80%). It misses three items, which
-stand in `signoff/pending` with their cause:
+**The top with these changes is not signed off.** Its layout of run top-s96-r18
+(`runs/top_mend_route.rst`) passed 27 of sign-off's checks, DRC and LVS among them, with
+setup +47.4 ps and hold +5.0 ps, and passed flat timing (setup +21.65 ps at SS, hold
++5.04 ps at FF), view agreement (within 7.66 ps), scan shift, the reset simulations and the
+SLVT count (top 7.80%), but missed sign-off's slew limit on one sample wire (330.9 ps against
+320 ps) and its clock slew limit on 11 registers (69.3 ps at TT against 60 ps). The flow now
+sizes up such a driver on the routed database and splits slow clock loads off at global
+route from a lower estimate. The next layout (run top-s96-r19, picture
+`runs/top_route_mend.png`) passes sign-off's slack, electrical and clock checks (setup
++64.9 ps, hold +5.0 ps); its full sign-off and the own checks other than the clock check
+have not been run on it yet. One item stands in `signoff/pending`:
 
-| Item | Limit | Run top-s96-r18 |
+| Item | Plan | Run top-s96-r19 |
 |---|---|---|
-| Max slew, `place7927/A` (a sample wire from tile A0) | 320 ps | 330.9 ps at SS |
-| Clock slew, 11 registers behind one clock gate | 60 ps at TT | 69.3 ps |
-| Tile clock pins (plan) | 245 ps | 243.3 to 275.0 ps at SS; root to tile flop 479.0 ps and skew 61.0 ps, within 595 ps and 100 ps |
+| Tile clock pins at SS | at most 245 ps, 20 ps apart | up to 274.7 ps, 34.3 ps apart; root to tile flop 478.8 ps and skew 63.6 ps, within the specification's 595 ps and 100 ps |
 
-The flow now sizes up, on the routed database, a driver whose net is over the slew limit
-and splits slow clock loads off at global route from a lower estimate. Neither has been
-through sign-off yet. The targets table above, the release notes and the hand-off report
-give release 1.0's signed-off figures, of the RTL before these changes.
+The targets table above, the release notes and the hand-off report give release 1.0's
+signed-off figures, of the RTL before these changes.
 
 ## Tools
 
