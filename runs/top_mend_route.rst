@@ -264,11 +264,52 @@ Sign-off's timing checks on this database (``--only clocks,electrical,slack``)::
 so both rows were taken out of ``signoff/pending``. ``top-clock-check`` still fails at SS
 on the plan's figure (tile clock pins up to 274.7 ps, 34.3 ps apart; tile flops 415.1 to
 478.8 ps, skew 63.6 ps; hub ``clk_core`` registers at 427.0 ps, 21.8 ps before the tile
-flops' mean). The full sign-off (``signoff run signoff/hudson_dbc.toml -j 13``) was started on this
-database. At the time of writing, 25 of its checks had passed, electrical (13 of 13) and
-clocks (16 of 16) among them, with lvs, ir, mutants, equiv and rtl, and routing and drc
-had not finished. Flat timing, view agreement, scan shift and the SLVT count were not run
-on this database.
+flops' mean).
+
+The full sign-off on this database (``signoff run signoff/hudson_dbc.toml -j 11 -D variant=base
+--record``) passed every check::
+
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 389 of the die's 1944 windows; --seed draws others
+  PASS  ir           drop/VDD 1.0804 % (at most 2), drop/VSS 1.0491 %
+  PASS  clocks       16 of 16 items passed (clock slew 58.961 ps at TT, port skew of clk_core 31.3 ps at SS)
+  PASS  electrical, slack, lvs, routing, crossings, equiv, rtl, gatesim, structure, placement,
+        grid, power, sdc, constrained, exceptions, corners, macros, mutants, coverage, bench,
+        design, size, parasitics, levels, goals, lock
+  figures: setup_slack_ns=0.064904 hold_slack_ns=0.005015 cell_area_um2=7485.2 synth_cells=39078 power_mw=198.13
+  SIGNOFF PASS hudson_dbc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks of the routed hierarchy on this database passed, but for the plan's tile
+clock pins::
+
+  floorplan and placed checks       pass (756 twin links, 0 apart)
+  flat timing, func                 setup +21.65 ps at SS, hold +5.01 ps at FF (PASS)
+  flat timing, shift                hold +5.46 ps at FF (PASS)
+  view agreement                    setup within 6.11 ps, hold within 6.37 ps at SS and 7.60 ps at FF (PASS)
+  top-clock-check, SS               tile clock pins 240.4-274.7 ps against 245 ps (FAIL)
+  scan shift                        every chain, 0 errors (PASS)
+  reset simulations (tile, top)     0 unknown control outputs (PASS)
+  SLVT share                        tile 13.57%, top 7.79% (PASS)
+
+The tile clock pins fall in two groups: channel A's at 240.4 to 243.1 ps and channel B's at
+269.1 to 274.7 ps. On global-route wires, where the balance ran, all 16 read 256.5 to
+258.4 ps. Traced stage by stage, the difference comes from the trunk's wires, not its
+cells. The west side's three 72 um spans to channel B's quarters read 43.1, 36.8 and
+35.8 ps extracted against 34.9, 30.2 and 33.4 ps on global-route wires, and the east
+side's 87 um fork to channel A's quarters 58.5 ps against 73.0 ps. Extraction gives the
+first two west spans, which pass through the hub's routing, 0.19 to 0.21 fF/um of wire, and
+the east side's first span 0.12 fF/um, where global routing takes one resistance and one
+capacitance for each layer::
+
+  net                                      wire cap   resistance
+  clk_core_tiles_west_repeater_1_net8888   15.4 fF    1,020 ohm    (72 um)
+  clk_core_tiles_west_repeater_2_net8887   14.0 fF    1,040 ohm    (72 um)
+  clk_core_tiles_east_repeater_1_net8886    8.4 fF    1,315 ohm    (69 um)
+  clk_core_tiles_east_net8884              30.7 fF    3,645 ohm    (two 87 um branches)
+
+So the trunk balance belongs on the extracted wires, after routing. The hub's registers
+set the level: at 427.0 ps, less the tile's insertion, they put the target at 242.9 ps, so
+that one side late by 30 ps takes the latest pin over 245 ps.
 
 .. figure:: top_route_mend.png
    :width: 600

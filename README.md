@@ -74,7 +74,7 @@ These items stay open, each with its reason:
 
 RTL freeze of release 1.0 is at commit `505e30c`.
 
-## After release 1.0: not signed off
+## After release 1.0
 
 The main branch holds two changes to the hub's RTL that release 1.0 does not have. The
 register port now drives its readies and valids low as soon as `rst_reg_n` falls, as AXI
@@ -84,21 +84,16 @@ collected and is no longer mixed with it, and DROPPED counts one for every windo
 while the estimator is busy. The tile is unchanged. The top's benches, coverage and mutants
 pass on this RTL (CI).
 
-**The top with these changes is not signed off.** Its layout of run top-s96-r18
-(`runs/top_mend_route.rst`) passed 27 of sign-off's checks, DRC and LVS among them, with
-setup +47.4 ps and hold +5.0 ps, and passed flat timing (setup +21.65 ps at SS, hold
-+5.04 ps at FF), view agreement (within 7.66 ps), scan shift, the reset simulations and the
-SLVT count (top 7.80%), but missed sign-off's slew limit on one sample wire (330.9 ps against
-320 ps) and its clock slew limit on 11 registers (69.3 ps at TT against 60 ps). The flow now
-sizes up such a driver on the routed database and splits slow clock loads off at global
-route from a lower estimate. The next layout (run top-s96-r19, picture
-`runs/top_route_mend.png`) passes sign-off's slack, electrical and clock checks (setup
-+64.9 ps, hold +5.0 ps); its full sign-off and the own checks other than the clock check
-have not been run on it yet. One item stands in `signoff/pending`:
+**The top with these changes is signed off by the command, and one own check misses.** Its layout
+of run top-s96-r19 (`runs/top_mend_route.rst`, picture `runs/top_route_mend.png`) gave
+`SIGNOFF PASS hudson_dbc: 29 passed`, DRC and LVS among them, with setup +64.9 ps and hold
++5.0 ps, and passed flat timing (setup +21.65 ps at SS, hold +5.01 ps at FF), view agreement
+(within 7.60 ps), scan shift, the reset simulations and the SLVT count (top 7.79%). The plan's
+tile clock pin arrival misses, and stands in `signoff/pending`:
 
 | Item | Plan | Run top-s96-r19 |
 |---|---|---|
-| Tile clock pins at SS | at most 245 ps, 20 ps apart | up to 274.7 ps, 34.3 ps apart; root to tile flop 478.8 ps and skew 63.6 ps, within the specification's 595 ps and 100 ps |
+| Tile clock pins at SS | at most 245 ps, 20 ps apart | channel A 240.4 to 243.1 ps, channel B 269.1 to 274.7 ps; root to tile flop 478.8 ps and skew 63.6 ps, within the specification's 595 ps and 100 ps |
 
 The targets table above, the release notes and the hand-off report give release 1.0's
 signed-off figures, of the RTL before these changes.
