@@ -428,9 +428,33 @@ the threshold flavor of the sample row's clock buffers, a level at a time,
 until the row's midway arrival is within 5 ps of the clock's mean at SS.
 It then swaps the cells on the failing paths, faster for setup and slower
 for hold under 5 ps of slack where setup keeps 40 ps, and so keeps every
-wire. A
-repair with new or resized cells needs a new detailed route, and its first
-attempt is described in the top's routing record.
+wire.
+
+A second step on the same wires changes cells. It sizes up the driver of
+any net over its slew limit that a flavor swap cannot mend, and it
+balances the two sides of the tile trunk. Global routing takes one
+resistance and one capacitance for each layer, while extraction sees each
+wire's neighbours, so one side's spans can read tens of picoseconds later
+than the other's. Each side can be fed from the ``clk_core`` pin through a
+root buffer and ``BUFx4f`` delay cells of its own. The step takes the
+count of delay cells on each side that brings the mean of the 16 tile
+clock pins nearest the target (the mean of the hub's registers less the
+tile's insertion), with every pin within 240 ps and all within 20 ps of
+each other. The 240 ps leave 5 ps of the plan's 245 ps for the tile's own
+wire from its pin to its first buffer. The sized and new cells are
+legalized alone, with every other cell locked, and the nets get new
+guides from a global route of the whole design, because the reroute stage
+routes a net only along its guides. The reroute stage then routes the nets
+of the changed cells again.
+
+The rerouted database is extracted once more, and the sides of the trunk
+are trimmed on those wires. The step of a delay cell is about 21 ps at SS,
+too coarse to bring both sides within 20 ps of each other and within the
+latest-pin limit, so the early side's buffers are swapped to a slower
+flavor, a level at a time from its root, while the spread between the tile
+clock pins shrinks and the latest pin, the slew at the pins (at most 60 ps
+at SS) and the hold slack stay within their limits. A flavor swap keeps
+the layout, so no wire changes. Slew is then repaired on the same wires.
 
 
 Results at placement

@@ -45,7 +45,8 @@ TOP_ROUTE_INPUTS = flow/hudson_dbc/route.mk flow/hudson_dbc/grt_rules.tcl flow/h
 TOP_ECO_INPUTS = flow/hudson_dbc/eco.mk flow/hudson_dbc/route_eco.tcl flow/hudson_dbc/route_eco_apply.tcl \
   flow/hudson_dbc/route_eco_size.tcl flow/hudson_dbc/slew_common.tcl flow/hudson_dbc/route_clean.tcl \
   flow/hudson_dbc/final_rc.tcl flow/hudson_dbc/final_report.tcl
-TOP_DRV_INPUTS = flow/hudson_dbc/route_drv.tcl flow/hudson_dbc/slew_common.tcl
+TOP_DRV_INPUTS = flow/hudson_dbc/route_drv.tcl flow/hudson_dbc/slew_common.tcl flow/hudson_dbc/clock_common.tcl \
+  flow/hudson_dbc/route_eco.tcl flow/hudson_dbc/final_rc.tcl flow/hudson_dbc/eco.mk
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-check \
   top-check-bad top-figures top-clean top-force
@@ -117,10 +118,10 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_CHECKS)/grt_gat
 	$(TOP_BACKEND) do-5_2_route
 
 # Fill cells, then the timing repair on the routed database: extract it, then repair a fresh copy
-# of it on those wires, and size up the drivers of nets over their slew limit. Last, reroute the
-# nets of the sized cells and of any violation that detailed routing left. A reroute that stops on
-# a pin without access names that pin's net, and the reroute starts again in a new session with
-# that net added, three times at most.
+# of it on those wires, size up the drivers of nets over their slew limit and balance the sides of
+# the tile trunk. Last, reroute the nets of the changed cells and of any violation that detailed
+# routing left. A reroute that stops on a pin without access names that pin's net, and the reroute
+# starts again in a new session with that net added, three times at most.
 TOP_SIZE_NETS = $(TOP_RESULTS)/5_4_size_nets.txt
 TOP_CLEAN_RETRY_NETS = $(TOP_RESULTS)/5_5_clean_retry_nets.txt
 $(TOP_RESULTS)/5_5_clean.odb: $(TOP_STAMPS)/eco.sha256 | $(TOP_RESULTS)/5_2_route.odb
@@ -145,11 +146,15 @@ $(TOP_RESULTS)/5_5_clean.odb: $(TOP_STAMPS)/eco.sha256 | $(TOP_RESULTS)/5_2_rout
 	done
 	test -s $(TOP_RESULTS)/5_5_clean.odb
 
-# Slew repair by flavor swaps on the rerouted database, a stage of its own so that a change to it
-# does not route again
+# Trim of the tile trunk and slew repair by flavor swaps on the rerouted database, extracted again,
+# a stage of its own so that a change to it does not route again
+TOP_CLEAN_SPEF = $(TOP_RESULTS)/5_6_clean.spef
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/drv.sha256 | $(TOP_RESULTS)/5_5_clean.odb
+	rm -f $(TOP_CLEAN_SPEF)
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_eco.tcl RUN_LOG_NAME_STEM=5_6_extract \
+	  HUDSON_ECO_INPUT=5_5_clean.odb HUDSON_ECO_SPEF=5_6_clean.spef
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/hudson_dbc/route_drv.tcl RUN_LOG_NAME_STEM=5_6_drv \
-	  HUDSON_DRV_INPUT=5_5_clean.odb HUDSON_ECO_SPEF=5_4_eco.spef HUDSON_DRV_OUTPUT=5_route.odb
+	  HUDSON_DRV_INPUT=5_5_clean.odb HUDSON_ECO_SPEF=5_6_clean.spef HUDSON_DRV_OUTPUT=5_route.odb
 	$(TOP_BACKEND) do-5_route.sdc
 
 # Final database, extraction report and GDS

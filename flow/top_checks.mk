@@ -94,10 +94,12 @@ $(addprefix top-clock-check-,$(CLOCK_CORNERS)): top-clock-check-%: $(TOP_CHECKS_
 	@mkdir -p $(TOP_CHECKS_DIR)
 	$(call FLAT_RUN,top_clock_check,$(call FLAT_ENV,$*) $(call FLAT_REFERENCE,func,$*),top_clock_check_$*)
 
-# A skew limit of 1 ps
+# A skew limit of 1 ps, and 1 ps between the tile clock pins
 top-clock-check-bad: $(TOP_CHECKS_DIR)/reference_func-slow.txt
 	mkdir -p $(TOP_CHECKS_DIR)/bad
-	@! $(call FLAT_ENV,slow) $(call FLAT_REFERENCE,func,slow) CLOCK_MAX_SKEW_PS=1 CLOCK_REPORT=$(TOP_CHECKS_DIR)/bad/top_clock_check.rpt \
+	@! $(call FLAT_ENV,slow) $(call FLAT_REFERENCE,func,slow) CLOCK_MAX_SKEW_PS=1 CLOCK_MAX_TILE_SPREAD_PS=1 \
+	  CLOCK_REPORT=$(TOP_CHECKS_DIR)/bad/top_clock_check.rpt \
 	  sta -threads $(FLAT_THREADS) -no_splash -exit scripts/top_clock_check.tcl > $(TOP_CHECKS_DIR)/bad/top_clock_check.log 2>&1
 	grep "^FAIL skew: " $(TOP_CHECKS_DIR)/bad/top_clock_check.rpt
+	grep "^FAIL tile clock spread: " $(TOP_CHECKS_DIR)/bad/top_clock_check.rpt
 	@echo "Bad case fails as expected"

@@ -14,6 +14,7 @@ set report_file [setting CLOCK_REPORT build/top_checks/top_clock_check_$corner.r
 set max_insertion [setting CLOCK_MAX_INSERTION_PS 595.0]
 set max_skew [setting CLOCK_MAX_SKEW_PS 100.0]
 set max_tile_pin [setting CLOCK_MAX_TILE_PIN_PS 245.0]
+set max_pin_spread [setting CLOCK_MAX_TILE_SPREAD_PS 20.0]
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 
@@ -96,8 +97,8 @@ foreach tile $tiles {
 set sorted_pins [lsort -real -index 0 $tile_pins]
 lassign [lindex $sorted_pins end] pin_latest pin_latest_tile
 set pin_spread [expr {$pin_latest - [lindex $sorted_pins 0 0]}]
-note [format "tile clock pins, taken at the first cell inside: max %.1f ps at %s, limit %.1f ps, spread %.1f ps" \
-  $pin_latest $pin_latest_tile $max_tile_pin $pin_spread]
+note [format "tile clock pins, taken at the first cell inside: max %.1f ps at %s, limit %.1f ps, spread %.1f ps, limit %.1f ps" \
+  $pin_latest $pin_latest_tile $max_tile_pin $pin_spread $max_pin_spread]
 
 # Balance of the hub's registers against the tiles
 set core_mean [mean $hub_core]
@@ -115,6 +116,10 @@ if {$skew > $max_skew} {
 }
 if {$pin_latest > $max_tile_pin} {
   lappend failures [format "tile clock pin: %.1f ps at %s/clk_core, limit %.1f ps" $pin_latest $pin_latest_tile $max_tile_pin]
+}
+if {$pin_spread > $max_pin_spread} {
+  lappend failures [format "tile clock spread: %.1f ps from %s to %s, limit %.1f ps" $pin_spread \
+    [lindex $sorted_pins 0 1] $pin_latest_tile $max_pin_spread]
 }
 foreach line $failures {
   puts $report "FAIL $line"

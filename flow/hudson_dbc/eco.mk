@@ -15,3 +15,12 @@ export HUDSON_ECO_HOLD_MARGIN_PS = 5
 
 # The sample row's clock is moved until its mean arrival at SS is within this much of the mean
 export HUDSON_ECO_ROW_TOLERANCE_PS = 5
+
+# Limits of the tile trunk's balance at the tile clock pins: the plan's 245 ps and 20 ps, less 5 ps
+# on the latest pin for the tile's own wire from its pin to its first buffer, which the top's clock
+# check counts and the block's timing does not
+export HUDSON_TRUNK_MAX_PIN_PS = 240
+export HUDSON_TRUNK_MAX_SPREAD_PS = 20
+
+# Clock slew limit of the trunk's trim, sign-off's 60 ps at TT, judged at SS, which reads higher
+export HUDSON_TRUNK_MAX_SLEW_PS = 60

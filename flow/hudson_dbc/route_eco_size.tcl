@@ -1,4 +1,4 @@
-# Driver sizing on the routed top
+# Driver sizing and tile trunk balance on the routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HUDSON_SIZE_INPUT) 5_1_grt.sdc
@@ -11,6 +11,7 @@ read_sdc $::env(HUDSON_SDC)
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 source $::env(HUDSON_FLOW)/slew_common.tcl
+source $::env(HUDSON_FLOW)/clock_common.tcl
 set block [ord::get_db_block]
 
 # Return the stronger cells of the same family and flavor as a cell (BUFx3 to BUFx4, BUFx4f and on),
@@ -85,14 +86,139 @@ foreach name $violators {
   lappend sized [list [$inst getName] $inst]
 }
 
-# Legalize the sized cells alone: fillers out, every other cell locked, fillers back in
-set nets {}
-if {[llength $sized]} {
+# Find the tile trunk's root, the delay cells ahead of it and the clock port's net
+set roots {}
+foreach cell [get_cells -quiet clk_core_tile_root*] {
+  if {[regexp {^clk_core_tile_root\d+$} [get_full_name $cell]]} {
+    lappend roots $cell
+  }
+}
+if {[llength $roots] != 1} {
+  error "route_eco_size.tcl: [llength $roots] tile trunk roots, 1 expected"
+}
+set trunk_root [lindex $roots 0]
+set root_net [get_nets -of_objects [get_pins -of_objects $trunk_root -filter "direction == output"]]
+set delay_cells {}
+set net [get_nets -of_objects [buffer_input $trunk_root]]
+while {[llength [set driver [get_pins -quiet -of_objects $net -filter "direction == output"]]]} {
+  lappend delay_cells [get_cells -of_objects $driver]
+  set net [get_nets -of_objects [buffer_input [lindex $delay_cells end]]]
+}
+if {[get_full_name $net] ne [[[$block findBTerm clk_core] getNet] getName] || ![llength $delay_cells]} {
+  error "route_eco_size.tcl: the trunk root is not fed from the clk_core port through delay cells"
+}
+set port_net $net
+set port_arrival [get_property [buffer_input [lindex $delay_cells end]] arrival_max_rise]
+set delay_step [expr {([get_property [buffer_input $trunk_root] arrival_max_rise] - $port_arrival) / [llength $delay_cells]}]
+
+# Group the tile clock pins by the trunk side above them, the root's loads
+set sides [dict create]
+foreach cell [get_cells -filter "ref_name == dbc_tile" *] {
+  set pin [get_pins [get_full_name $cell]/clk_core]
+  set net [get_nets -of_objects $pin]
+  set head ""
+  while {[get_full_name $net] ne [get_full_name $root_net]} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      error "route_eco_size.tcl: [get_full_name $pin] is not on the tile trunk"
+    }
+    set head [get_cells -of_objects $driver]
+    set net [get_nets -of_objects [buffer_input $head]]
+  }
+  dict lappend sides [get_full_name $head] [get_property $pin arrival_max_rise]
+}
+
+# Balance the sides of the trunk on the extracted wires. Global routing estimates every wire of a
+# layer at one resistance and capacitance. On the nineteenth pass the west side's spans through the
+# hub read up to 0.21 fF/um extracted against 0.12 fF/um on the east side's first span, and
+# channel B's tile pins came 30 ps after channel A's. Each side can be fed from the clock port
+# through a root buffer and delay cells of its own. Of the choices that keep every tile pin within
+# the limits, the one whose mean comes nearest the target is taken: the hub's register mean less
+# the tile's insertion.
+set hub_pins {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  if {[regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend hub_pins $pin
+  }
+}
+set trunk_target [expr {[mean_arrival $hub_pins] - [tile_insertion $::env(HUDSON_TILE_LIB_SLOW)]}]
+set max_pin $::env(HUDSON_TRUNK_MAX_PIN_PS)
+set max_spread $::env(HUDSON_TRUNK_MAX_SPREAD_PS)
+set present [llength $delay_cells]
+puts [format "route_eco_size.tcl: tile pin target %.1f ps, delay step %.1f ps, %d delay cells ahead of the root" \
+  $trunk_target $delay_step $present]
+
+# Try every count of delay cells on every side, from none to one more than now, with one side at
+# least left on the present root
+set choices [list {}]
+dict for {head arrivals} $sides {
+  puts [format "route_eco_size.tcl: side %s, %d tile pins at %.1f to %.1f ps" $head [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  set longer {}
+  foreach choice $choices {
+    for {set count 0} {$count <= $present + 1} {incr count} {
+      lappend longer [concat $choice $count]
+    }
+  }
+  set choices $longer
+}
+set best {}
+set best_distance 1e9
+foreach choice $choices {
+  if {[lsearch -exact $choice $present] < 0} {
+    continue
+  }
+  set pins {}
+  foreach count $choice arrivals [dict values $sides] {
+    lappend pins {*}[lmap time $arrivals {expr {$time + ($count - $present) * $delay_step}}]
+  }
+  set latest [tcl::mathfunc::max {*}$pins]
+  set spread [expr {$latest - [tcl::mathfunc::min {*}$pins]}]
+  set distance [expr {abs([tcl::mathop::+ {*}$pins] / [llength $pins] - $trunk_target)}]
+  if {$latest <= $max_pin && $spread <= $max_spread && $distance < $best_distance} {
+    set best $choice
+    set best_distance $distance
+  }
+}
+if {![llength $best]} {
+  puts "route_eco_size.tcl: no count of delay cells keeps the tile pins within $max_pin ps and $max_spread ps, trunk left as it is"
+  set best [lrepeat [dict size $sides] $present]
+}
+set root_inst [sta::sta_to_db_inst $trunk_root]
+lassign [$root_inst getLocation] root_x root_y
+set root_point [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+set trunk_cells {}
+set trunk_nets {}
+foreach count $best head [dict keys $sides] {
+  if {$count == $present} {
+    continue
+  }
+
+  # Move the side's head to the port's net, then put the root buffer and the delay cells ahead of it
+  set head_pin [buffer_input [get_cells $head]]
+  set head_iterm [sta::sta_to_db_pin $head_pin]
+  $head_iterm disconnect
+  $head_iterm connect [sta::sta_to_db_net $port_net]
+  set name [string map {clk_core_tiles_ {}} [regsub {_repeater_\d+$|\d+$} $head {}]]
+  set feed [buffer_loads [list $head_pin] [get_property $trunk_root ref_name] $root_point clk_core_tile_root_$name]
+  lappend trunk_cells $feed
+  for {set index 1} {$index <= $count} {incr index} {
+    set feed [buffer_loads [list [buffer_input $feed]] [get_property [lindex $delay_cells 0] ref_name] $root_point \
+      clk_core_tile_delay_${name}_$index]
+    lappend trunk_cells $feed
+  }
+  lappend trunk_nets [get_full_name $root_net]
+  puts "route_eco_size.tcl: side $head fed from the clock port through a root and $count delay cells of its own"
+}
+
+# Legalize the sized and the new cells alone: fillers out, every other cell locked, fillers back in
+set nets [lsort -unique $trunk_nets]
+set changed [concat [lmap entry $sized {lindex $entry 1}] [lmap cell $trunk_cells {sta::sta_to_db_inst $cell}]]
+if {[llength $changed]} {
   remove_fillers
   set locked {}
-  set sized_insts [lmap entry $sized {lindex $entry 1}]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $sized_insts} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -104,8 +230,8 @@ if {[llength $sized]} {
   filler_placement $::env(FILL_CELLS)
   check_placement
 
-  # Name the nets of the sized cells, which the reroute stage routes again
-  foreach inst $sized_insts {
+  # Name the nets of the changed cells, which the reroute stage routes again
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $nets} {
@@ -114,10 +240,29 @@ if {[llength $sized]} {
     }
   }
 }
+
+# Give every net new guides when the trunk has new nets. The reroute stage routes a net along its
+# guides from global routing, and a net made here has none, so the reroute left it unrouted. The
+# layers are set as the global-route stage sets them, and detailed routing gets M7 back on top.
+if {[llength $trunk_cells]} {
+  source $::env(FASTROUTE_TCL)
+  set_routing_layers -signal M2-M8
+  set_global_routing_layer_adjustment M8 1.0
+  global_route -congestion_iterations 30 -resistance_aware
+  set_routing_layers -signal M2-M7
+  foreach cell $trunk_cells {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    if {![llength [$net getGuides]]} {
+      error "route_eco_size.tcl: global routing gave [$net getName] no guides"
+    }
+    puts "route_eco_size.tcl: [$net getName] has [llength [$net getGuides]] guides"
+  }
+}
+
 set handle [open $::env(HUDSON_SIZE_NETS) w]
 foreach name $nets {
   puts $handle $name
 }
 close $handle
-puts "route_eco_size.tcl: [llength $sized] drivers sized, [llength $nets] nets to reroute"
+puts "route_eco_size.tcl: [llength $sized] drivers sized, [llength $trunk_cells] trunk cells added, [llength $nets] nets to reroute"
 orfs_write_db $::env(RESULTS_DIR)/$::env(HUDSON_SIZE_OUTPUT)
