@@ -197,9 +197,10 @@ with a header that names the check it must fail.
      - The slow view with every value scaled by 1.2
    * - ``top-clock-check``
      - Flat, at SS and TT: root to any tile flip-flop at most 595 ps, skew
-       over all 16 tiles at most 100 ps, each tile clock pin within 245 ps,
-       and the hub's mean arrival on both clocks against the tiles'
-     - A skew limit of 1 ps
+       over all 16 tiles at most 100 ps, each tile clock pin within 245 ps
+       and all within 20 ps of each other, and the hub's mean arrival on
+       both clocks against the tiles'
+     - Limits of 1 ps on the skew and between the tile clock pins
    * - ``scan-shift-final``, ``vt-share-final``
      - As ``scan-shift-top`` and ``vt-share-top``, on the routed netlists of
        both levels
