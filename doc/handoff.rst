@@ -4,18 +4,17 @@ Hand-off report
 
 Hudson-DBC is handed to chip integration as one hard block, the L-shaped
 top ``hudson_dbc`` with 16 copies of the lane tile ``dbc_tile`` inside it.
-Both levels were built from a clean checkout with ``make signoff`` and
-signed off in that run, the run of record (runs ``tile-s96-r15`` and ``top-s96-r15``, commit
-``bb5c078``). This page gives what is delivered, the figures of that
-run against the specification, what you must provide around the block and
-what was not run. The ports, the register map and the port budgets are in
-`Ports and registers <interface.rst>`_ and `Integration notes
-<integration.rst>`_.
-
-This report and its hand-off set describe release 1.0. The hub's RTL on the main branch
-differs from it at the register port's reset and at a window that ends during snapshot
-collection (`Release notes <release.rst>`_). Those changes are not signed off yet, so the
-views below do not include them.
+The tile is that of release 1.0 (run ``tile-s96-r15``, signed off again as
+``tile-s96-r16``). The top is the layout of run ``top-s96-r21``, with the
+hub's register port reset and snapshot collection changes of the `Release
+notes <release.rst>`_, signed off with the sign-off command and the own
+checks of the routed hierarchy. That run took the repaired database of run
+``top-s96-r19`` through the flow's later stages one by one and was not made
+by one uninterrupted ``make signoff``. This page gives what is delivered,
+the figures of those runs against the specification, what you must provide
+around the block and what was not run. The ports, the register map and the
+port budgets are in `Ports and registers <interface.rst>`_ and `Integration
+notes <integration.rst>`_.
 
 Figures that rest on the SRAM macro's model are estimates. The
 ``fakeram_256x128`` views have a typical timing view only and no power
@@ -77,10 +76,10 @@ Results against the specification
      - Run of record
    * - Setup at SS
      - met in every mode
-     - tile +7.7 ps, top +35.4 ps at sign-off
+     - tile +7.7 ps, top +64.9 ps (a snapshot index register into a count store of the estimator) at sign-off
    * - Hold at SS and FF
      - met
-     - tile +5.7 ps, top +3.6 ps at FF, in both modes
+     - tile +5.7 ps, top +4.0 ps at FF, in both modes
    * - Latency
      - at most 16 cycles, equal in every tile
      - 15 in the tile, 16 at the top in every lane
@@ -98,26 +97,26 @@ Results against the specification
      - 220.6 ps at most, 28.0 ps
    * - Root to tile flop
      - 595 ps, skew 100 ps
-     - 422.8 ps at most, 45.1 ps
+     - 445.4 ps at most, 39.0 ps
    * - SLVT share
      - 32% per level
-     - tile 13.6%, top 8.9%
+     - tile 13.6%, top 7.8%
    * - Static IR drop
      - 1.0% tile, 2.0% top
-     - tile 0.44%, top 1.54% (estimate)
+     - tile 0.44%, top 1.08% (estimate)
    * - Pin twins
      - equal offsets
      - 756 links, 0 apart
    * - Model agreement
      - 10 ps
-     - 7.50 ps at most
+     - 7.60 ps at most
    * - Flat timing
      - met
-     - setup +21.65 ps, hold +3.64 ps
+     - setup +21.65 ps, hold +3.96 ps
 
-The run gave SIGNOFF PASS for ``dbc_tile`` (26 checks) and ``hudson_dbc``
-(28 checks), and the release runs 28 and 30 checks with the lock and record
-checks judged too. `Release notes <release.rst>`_ list the verdicts.
+The tile's run gave SIGNOFF PASS for ``dbc_tile`` (27 checks) and the top's
+``SIGNOFF PASS hudson_dbc: 29 passed``. `Release notes <release.rst>`_ list the
+verdicts.
 
 
 What you must provide
@@ -129,7 +128,7 @@ Clocks
    um. ``clk_core`` is an M5 pin 1 um east of the corner and ``clk_reg`` an
    M4 pin 1 um north of it, each ending 0.5 um short of the notch. Deliver
    both rising edges in phase at the pins. The block balances every
-   register to one arrival after the pins, about 400 ps at SS.
+   register to one arrival after the pins, about 430 ps at SS.
 
 Port timing
    Inputs and outputs are budgeted from the mean clock arrival at the
@@ -146,7 +145,7 @@ Supply
 IR drop
    The block takes 3% of the supply per rail, 1.0% inside the tile and
    2.0% in the top's grid, counted from the M9 straps. Sign-off measured
-   0.44% in the tile and 1.16% on VDD and 1.54% on VSS in the top, the top's as an estimate.
+   0.44% in the tile and 1.08% on VDD and 1.05% on VSS in the top, the top's as an estimate.
    The drop of your grid down to the straps comes on top of the block's.
 
 Notch
@@ -178,7 +177,7 @@ What was not run or stays open
        ``dbc_chain_node`` cannot reach a port, as `Verification and own
        checks <verification.rst>`_ explains for each.
    * - Hub area
-     - The hub synthesizes to 39,717 cells, within sign-off's bar of 45,000
+     - The hub synthesizes to 39,078 cells, within sign-off's bar of 45,000
        and near its corrected estimate of 40,000. A change that holds
        alternate entries inverted and keeps the settings in clock-gated
        rings reached 32,471 cells and is kept as a patch, to be merged with
@@ -191,6 +190,20 @@ What was not run or stays open
        that the release rebuilds the flow of the signed-off databases. The
        content stamps hash absolute paths, so a checkout in another folder
        rebuilds every stage.
+   * - How the top's layout was made
+     - Run ``top-s96-r21`` continued the repaired database of run
+       ``top-s96-r19`` through the sizing, reroute and trim stages, run one
+       by one as the flow's recipe runs them, and its reroute stage was
+       started in its third session with the two nets of the first two
+       sessions listed. A rebuild of the whole top with ``make signoff``
+       from the same commit has not been run.
+   * - Reroute stage stops on pins without access
+     - The reroute stage of the routed top stops with DRT-1231 on the
+       scan-enable pins of ``u_aligner.smp_data[130]`` and
+       ``u_estimator.g_channel[0].u_channel.sram_wdata[53]`` in every run so
+       far, and starts again in a new session with their nets added, which
+       costs about 12 minutes a session. The cause inside the router was
+       not found.
    * - Slew stage of the routed top
      - It cannot repair an output port of the top, because the timer gives
        no net for the port's pin, and it only swaps the threshold flavor of

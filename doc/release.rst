@@ -6,7 +6,7 @@ Changes after release 1.0
 =========================
 
 Two changes to the hub's RTL follow release 1.0 and are not in it. You get them from the
-main branch, which is not signed off.
+main branch.
 
 - The register port drives ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
   ``s_axi_bvalid`` and ``s_axi_rvalid`` low as soon as ``rst_reg_n`` falls, and keeps them
@@ -17,11 +17,25 @@ main branch, which is not signed off.
   is counted in DROPPED. In release 1.0 the estimator kept collecting, so its estimate and
   tables came from a mixture of the two windows.
 
-The top with these changes has been placed and routed. Its latest layout (run
-``top-s96-r19``) meets setup and hold and passes sign-off's slew and clock slew limits, but
-its full sign-off has not been run, and its tile clock pins arrive later than the plan's
-245 ps (274.7 ps at SS), so it is not signed off. The hand-off set and every figure below
-are those of release 1.0.
+The top with these changes is signed off. Its layout of run ``top-s96-r21`` gave
+SIGNOFF PASS on the tile's views of release 1.0, and every own check of the routed hierarchy
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS hudson_dbc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The flow of the top changed with it in three places. A tile clock pin arrival that
+extraction moves is balanced on the routed wires: a side of the tile trunk can be fed from
+the clock pin through a root buffer and delay cells of its own, and its buffers are trimmed
+by flavor after the reroute. The routed top's drivers of nets over the slew limit are sized
+up, and slow clock loads are split off at global route from 58 ps. The top clock check now
+also judges the plan's 20 ps between tile clock pins. The run took the nineteenth pass's
+repaired database through these stages one by one, as the flow's recipe runs them, and was
+not made by one uninterrupted ``make signoff``.
+
+``make handoff`` writes the hand-off set from this layout. `Hand-off report <handoff.rst>`_
+gives its figures. The release 1.0 section below is unchanged.
 
 
 Release 1.0

@@ -77,6 +77,10 @@ top-s96-r18      top    82528ea    final       +47.4      0         +0.2       0
 top-s96-r18      top    82528ea    sign-off    +47.4      0         +5.0       0         0      7,925.7      top_mend_route
 top-s96-r19      top    2a978f1    final       +64.9      0         +0.2       0         0      7,926.1      top_mend_route
 top-s96-r19      top    2a978f1    sign-off    +64.9      0         +5.0       0         0      7,926.1      top_mend_route
+top-s96-r20      top    c1b040e    final       +57.8      0         +1.7       0         0      7,926.4      top_mend_route
+top-s96-r20      top    c1b040e    sign-off    +58.3      0         +4.0       0         0      7,926.4      top_mend_route
+top-s96-r21      top    c1b040e    final       +64.9      0         +1.7       0         0      7,926.4      top_mend_route
+top-s96-r21      top    c1b040e    sign-off    +64.9      0         +4.0       0         0      7,926.4      top_mend_route
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -6,12 +6,12 @@ and valids as soon as ``rst_reg_n`` falls, and a window that ends during snapsho
 replaces the window being collected. The tile did not change. Both levels were rebuilt with
 ``make signoff SIGNOFF_RECORD=--record`` in the project's checkout on a newly installed
 machine (runs ``tile-s96-r16`` and ``top-s96-r16``), at the thread counts fixed in the flow.
-Three more runs of the top followed (``top-s96-r17`` from the repair on the routed
-database, ``top-s96-r18`` from the clock tree, ``top-s96-r19`` from global route). The top has
-not reached sign-off: the last run passes sign-off's slack, electrical and clock checks, its
-full sign-off had not finished when this record was written, and it misses the plan's 245 ps
-at the tile clock pins.
-
+Five more runs of the top followed (``top-s96-r17`` from the repair on the routed
+database, ``top-s96-r18`` from the clock tree, ``top-s96-r19`` from global route, and
+``top-s96-r20`` and ``top-s96-r21`` from the nineteenth pass's repaired database). The
+nineteenth pass was the first to give SIGNOFF PASS, and missed only the plan's tile clock
+pins. The twenty-first balances the tile trunk on the routed wires and is the layout of
+record for the mended RTL.
 
 Tile
 ----
@@ -315,6 +315,109 @@ that one side late by 30 ps takes the latest pin over 245 ps.
    :width: 600
 
    The routed top of run ``top-s96-r19``, drawn from its GDS with the tiles as outlines and
+   the M8 and M9 supply mesh left out.
+
+
+Run top-s96-r20: the trunk's sides balanced on the routed database
+------------------------------------------------------------------
+
+The sizing step now also measures the 16 tile clock pins on the extracted wires and can feed
+a side of the trunk from the clock port through its own root buffer and delay cells (commit
+``c1b040e``). The run started from the nineteenth pass's repaired database
+(``5_4_eco.odb`` and its extraction), so every stage before it is that pass's::
+
+  route_eco_size.tcl: tile pin target 242.9 ps, delay step 21.0 ps, 2 delay cells ahead of the root
+  route_eco_size.tcl: side clk_core_tiles_east_repeater_18890, 8 tile pins at 236.3 to 238.6 ps
+  route_eco_size.tcl: side clk_core_tiles_west_repeater_18892, 8 tile pins at 264.9 to 270.4 ps
+  route_eco_size.tcl: side clk_core_tiles_west_repeater_18892 fed from the clock port through a root and 0 delay cells of its own
+
+The first attempt of the reroute stage stopped after its detailed route::
+
+  Error: route_clean.tcl, 210 route_clean.tcl: the design has unrouted nets
+
+The new root's output net had no guides. The reroute stage routes along the guides that
+global routing left in the database, and its incremental global route does not give a net
+made in an earlier session any, so the net stayed unrouted. The sizing step now runs a global
+route of the whole design, with the global-route stage's layers, when the trunk has new nets
+(``clk_core_tile_root_west_net18955 has 23 guides``). The second attempt was started in the
+reroute stage's third session, with the two scan-enable nets on which the first and second
+sessions stop (as they did in the nineteenth pass and in the first attempt) already listed,
+which is where the make loop stands after two stops. It routed the 11 nets clean (85, 13,
+then 0 violations). Its slew stage was still the earlier one, which read the first extraction
+and found no pin over the limit. The final report read setup +57.8 ps and hold +1.7 ps.
+
+``top-clock-check`` at SS read the latest tile clock pin at 241.6 ps, within 245 ps, but
+channel B now came first: its pins at 218.2 to 223.8 ps and channel A's at 238.9 to
+241.6 ps, 23.4 ps apart against the plan's 20 ps. The new root, driven straight from the
+port, was 9 ps faster than the step had predicted, and one delay cell more (21 ps) would have
+taken channel B's latest pin to the limit. The check had judged the latest pin alone, and now
+judges the spread too. Sign-off on this database gave ``SIGNOFF PASS hudson_dbc: 29 passed``
+(setup +58.3 ps, hold +3.96 ps).
+
+
+Run top-s96-r21: the trunk trimmed by flavor on the rerouted wires
+-----------------------------------------------------------------
+
+The slew stage now extracts the rerouted database again and trims the early side of the
+trunk by swapping its buffers to a slower flavor, a level at a time, while the spread
+shrinks (commit ``c1b040e``). The run took the twentieth pass's rerouted database::
+
+  route_drv.tcl: tile clock pins 23.2 ps spread, latest 237.2 ps, slew 52.6 ps, hold 4.0 ps, 2 sides
+  route_drv.tcl: side from clk_core_tile_delay_28988, 8 tile pins at 235.7 ps mean
+  route_drv.tcl: side from clk_core_tile_root_west18959, 8 tile pins at 216.3 ps mean
+  route_drv.tcl: level 1 of the side from clk_core_tile_root_west18959 (1 cells) to BUFx12f_ASAP7_75t_R, spread 10.0 ps, latest 237.2 ps, slew 52.6 ps, hold 4.0 ps
+  route_drv.tcl: 0 pins over their slew limit
+
+One buffer changed, the first repeater of the west side. No wire changed. The final report
+read setup +64.9 ps and hold +1.7 ps, with 7,926.4 um2 of standard cells.
+
+``top-clock-check`` at SS::
+
+  tile flops: insertion min 406.4 ps, max 445.4 ps, limit 595.0 ps
+  tile flops: skew 39.0 ps, limit 100.0 ps, mean 429.2 ps
+  tile clock pins, taken at the first cell inside: max 241.6 ps at u_tile_a0, limit 245.0 ps, spread 10.2 ps, limit 20.0 ps
+  hub clk_core flops mean 432.3 ps, +3.2 ps from the tile flop mean
+  result PASS
+
+The sign-off on this database (``signoff run signoff/hudson_dbc.toml -j 11 -D variant=r21
+--record``)::
+
+  PASS  slack        45 of 45 items passed (setup +64.9 ps at SS; hold +4.0 ps at FF, u_aligner.smp_data[18] to a scan input of the difference engine)
+  PASS  clocks       16 of 16 items passed (clock slew 58.961 ps at TT, port skew of clk_core 31.3 ps at SS)
+  PASS  ir           drop/VDD 1.0803 % (at most 2), drop/VSS 1.0489 %
+  PASS  drc, lvs, electrical, routing, crossings, equiv, rtl, gatesim, structure, placement, grid,
+        power, sdc, constrained, exceptions, corners, macros, mutants, coverage, bench, design,
+        size, parasitics, levels, goals, lock
+  SIGNOFF PASS hudson_dbc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks of the routed hierarchy on this database all passed::
+
+  top-clock-check, SS and TT        PASS (above)
+  flat timing, func                 setup +21.65 ps at SS, hold +3.96 ps at FF (PASS)
+  flat timing, shift                hold +7.38 ps at FF (PASS)
+  view agreement                    setup within 6.11 ps, hold within 6.37 ps at SS and 7.60 ps at FF (PASS)
+  scan shift                        12,337 bits through every chain, 0 errors (PASS)
+  SLVT share                        tile 13.57%, top 7.79% (PASS)
+
+The floorplan and placed checks, the reset simulations and the tile's final check ran on
+the nineteenth pass, whose placement, RTL and tile this run shares, and passed. The run
+wrote its figures to ``runs/signoff.csv``, and ``signoff/pending`` is empty.
+
+==================================  ==============  ==============  ==============  ==============
+Figure                              top-s96-r15     top-s96-r19     top-s96-r20     top-s96-r21
+==================================  ==============  ==============  ==============  ==============
+Setup, hold at sign-off             +35.4, +3.6     +64.9, +5.0     +58.3, +4.0     +64.9, +4.0
+Tile clock pins at SS               202.9-218.3 ps  240.4-274.7 ps  218.2-241.6 ps  231.4-241.6 ps
+Spread between tile clock pins      15.4 ps         34.3 ps         23.4 ps         10.2 ps
+Root to tile flop, skew at SS       422.8, 45.1 ps  478.8, 63.6 ps  445.4, 52.2 ps  445.4, 39.0 ps
+Hub clk_core against tile flops     +11.6 ps        -21.8 ps        +9.8 ps         +3.2 ps
+Flat func: setup at SS, hold at FF  +21.65, +3.64   +21.65, +5.01   +21.65, +3.96   +21.65, +3.96
+==================================  ==============  ==============  ==============  ==============
+
+.. figure:: top_route_r21.png
+   :width: 600
+
+   The routed top of run ``top-s96-r21``, drawn from its GDS with the tiles as outlines and
    the M8 and M9 supply mesh left out.
 
 

@@ -9,42 +9,44 @@ cubic term of all 32 amplifiers after each window and reloads the tables over tw
 The block is hardened on ASAP7 at 1.0625 GHz as 16 copies of the tile `dbc_tile` and the
 L-shaped top `hudson_dbc`.
 
-<img src="runs/top_route_small.png" width="480" alt="Routed top at 96 segments">
+<img src="runs/top_route_r21.png" width="480" alt="Routed top at 96 segments">
 
-*The routed top of the run of record (run top-s96-r15), drawn from its GDS with the tiles
-as outlines and the M8 and M9 supply mesh left out: 16 tiles under the top's M7, the hub
-with its two SRAMs, and the notch left free in the north-east for the sample-clock
-buffer.*
+*The routed top of run top-s96-r21, drawn from its GDS with the tiles as outlines and the M8
+and M9 supply mesh left out: 16 tiles under the top's M7, the hub with its two SRAMs, and
+the notch left free in the north-east for the sample-clock buffer.*
 
 ## Targets and results
 
-The figures come from the run of record, one uninterrupted `make signoff` from a fresh
-clone of commit `bb5c078` with an empty build folder (runs tile-s96-r15 and top-s96-r15,
-`runs/record.rst`). Top figures that include an SRAM rest on the fakeram model (typical
-view only, 2.5 mW each) and are estimates.
+The tile's figures come from run tile-s96-r15 (`runs/record.rst`), whose tile is unchanged
+and was signed off again as tile-s96-r16. The top's figures come from run top-s96-r21
+(`runs/top_mend_route.rst`), the layout of the hub's current RTL. It took run top-s96-r19's
+repaired database through the trunk balance, reroute and trim of commit `c1b040e`, stage by
+stage, and was signed off with the sign-off command and the own checks of the routed
+hierarchy. Top figures that include an SRAM rest on the fakeram model (typical view only,
+2.5 mW each) and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 941.175 ps | met in every mode | tile +7.7 ps, top +35.4 ps (lane_code[176] into tile B1), at sign-off | r15 |
-| Hold at SS and FF | met | tile +5.7 ps, top +3.6 ps at FF, in func and shift, at sign-off | r15 |
-| Tile latency | at most 16 cycles, equal in every tile | 15 cycles in the tile, 16 at the top in every lane | r15 benches |
-| Throughput | 1 sample per tile per cycle, 16 in all | 1 (tile), 16 (top) | r15 benches |
+| Setup at SS, 941.175 ps | met in every mode | tile +7.7 ps, top +64.9 ps (a snapshot index register into a count store of the estimator), at sign-off | r15, r21 |
+| Hold at SS and FF | met | tile +5.7 ps, top +4.0 ps at FF, in func and shift, at sign-off | r15, r21 |
+| Tile latency | at most 16 cycles, equal in every tile | 15 cycles in the tile, 16 at the top in every lane | benches |
+| Throughput | 1 sample per tile per cycle, 16 in all | 1 (tile), 16 (top) | benches |
 | Tile utilization | 60% | 59.7% at placement, 68.4% routed | r15 |
-| Channels between tiles | at most 10 um | 9.834 to 9.960 um, 22 channels | r15 |
+| Channels between tiles | at most 10 um | 9.834 to 9.960 um, 22 channels | r21 |
 | Tile clock insertion, skew | at most 350 ps, 80 ps | 209.8 ps mean (220.6 max), 28.0 ps at SS | r15 |
-| Root to tile clock pin | 245 ps, 20 ps apart (plan) | 202.9 to 218.3 ps, 15.4 ps apart, flat on the routed top at SS | r15 |
-| Root to tile flop | at most 595 ps, skew 100 ps | 377.7 to 422.8 ps, skew 45.1 ps, flat at SS | r15 |
-| Hub registers against tile flops (R1) | balanced | clk_core 11.6 ps after and clk_reg 4.4 ps before the tile flops' mean of 400.8 ps, flat at SS; sign-off's port skew of clk_core 11.8 ps at SS against 47.1 ps | r15 |
-| SLVT share | at most 32% per level | tile 13.6%, top 8.9%, both routed | r15 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top 1.16% on VDD and 1.54% on VSS, an estimate with the SRAMs at 2.5 mW each | r15 |
-| East and west pin twins | equal offsets | 756 links, 0 apart | r15 |
-| Model agreement | within 10 ps | on the routed top: setup within 6.34 ps and hold within 6.38 ps at SS, hold within 7.50 ps at FF, on 2,234 tile pins | r15 |
-| Flat timing | met | routed top, both modes: setup +21.65 ps at SS, hold +3.64 ps at FF in func and +3.85 ps in shift | r15 |
+| Root to tile clock pin | 245 ps, 20 ps apart (plan) | 231.4 to 241.6 ps, 10.2 ps apart, flat on the routed top at SS | r21 |
+| Root to tile flop | at most 595 ps, skew 100 ps | 406.4 to 445.4 ps, skew 39.0 ps, flat at SS | r21 |
+| Hub registers against tile flops (R1) | balanced | clk_core 3.2 ps after and clk_reg 6.5 ps before the tile flops' mean of 429.2 ps, flat at SS; sign-off's port skew of clk_core 31.3 ps at SS against 47.1 ps | r21 |
+| SLVT share | at most 32% per level | tile 13.6%, top 7.8%, both routed | r15, r21 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.44% (10.41 mW); top 1.08% on VDD and 1.05% on VSS, an estimate with the SRAMs at 2.5 mW each | r15, r21 |
+| East and west pin twins | equal offsets | 756 links, 0 apart | r21 |
+| Model agreement | within 10 ps | on the routed top: setup within 6.11 ps and hold within 6.37 ps at SS, hold within 7.60 ps at FF, on 2,234 tile pins | r21 |
+| Flat timing | met | routed top, both modes: setup +21.65 ps at SS, hold +3.96 ps at FF in func and +7.38 ps in shift | r21 |
 | Tile size | about 24,000 cells | 24,442 placed and routed (96 segments) | r15 |
-| Top own logic | about 40,000 cells (corrected from 15,000), size setting 30,000 | 39,699 (39,717 in the flow's count) at synthesis, against sign-off's bar of 45,000 | r15 |
-| Coverage | 90% of lines and branches | tile 100% / 98.5%, top 99.4% / 97.7% | r15 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30, 17 of 20; top 27 of 30, 19 of 20 | r15 |
-| Outline | tile 5,950.4 um2, top 190,800 um2 | 5,950.4 um2 (77.328 by 76.95 um), 190,799.9 um2 (533.736 by 357.48 um) | r15 |
+| Top own logic | about 40,000 cells (corrected from 15,000), size setting 30,000 | 39,078 at synthesis, against sign-off's bar of 45,000 | r21 |
+| Coverage | 90% of lines and branches | tile 100% / 98.5%, top 99.4% / 98.0% | r15, r21 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30, 17 of 20; top 27 of 30, 19 of 20 | r15, r21 |
+| Outline | tile 5,950.4 um2, top 190,800 um2 | 5,950.4 um2 (77.328 by 76.95 um), 190,799.9 um2 (533.736 by 357.48 um) | r21 |
 
 ## Release 1.0
 
@@ -84,19 +86,20 @@ collected and is no longer mixed with it, and DROPPED counts one for every windo
 while the estimator is busy. The tile is unchanged. The top's benches, coverage and mutants
 pass on this RTL (CI).
 
-**The top with these changes is signed off by the command, and one own check misses.** Its layout
-of run top-s96-r19 (`runs/top_mend_route.rst`, picture `runs/top_route_mend.png`) gave
-`SIGNOFF PASS hudson_dbc: 29 passed`, DRC and LVS among them, with setup +64.9 ps and hold
-+5.0 ps, and passed flat timing (setup +21.65 ps at SS, hold +5.01 ps at FF), view agreement
-(within 7.60 ps), scan shift, the reset simulations and the SLVT count (top 7.79%). The plan's
-tile clock pin arrival misses, and stands in `signoff/pending`:
+**The top with these changes is signed off.** Its layout of run top-s96-r21 gave
+`SIGNOFF PASS hudson_dbc: 29 passed`, DRC and LVS among them, and passed every own check of the
+routed hierarchy, the plan's tile clock pins included (table above). The tile is the signed-off
+tile of release 1.0. `signoff/pending` is empty. `make handoff TOP_FLOW_VARIANT=r21` wrote and
+checked the 18 files of the hand-off set from this layout (`doc/handoff.rst`), and the release notes (`doc/release.rst`) list the
+changes.
 
-| Item | Plan | Run top-s96-r19 |
-|---|---|---|
-| Tile clock pins at SS | at most 245 ps, 20 ps apart | channel A 240.4 to 243.1 ps, channel B 269.1 to 274.7 ps; root to tile flop 478.8 ps and skew 63.6 ps, within the specification's 595 ps and 100 ps |
-
-The targets table above, the release notes and the hand-off report give release 1.0's
-signed-off figures, of the RTL before these changes.
+Run top-s96-r21 was not made by one uninterrupted `make signoff`. It continued run
+top-s96-r19's repaired database through the sizing, reroute and trim stages of commit
+`c1b040e` run one by one as the flow's recipe runs them, because a rebuild from global route
+takes about three hours. The reroute stage was started in its third session with the two
+scan-enable nets already listed on which the first two sessions of runs top-s96-r19 and
+top-s96-r20 stopped. A rebuild with `make signoff` from this commit runs the same stages from
+the top's synthesis and has not been run.
 
 ## Tools
 
