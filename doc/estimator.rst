@@ -447,7 +447,9 @@ acknowledged with ``reg_error`` and has no effect. A written value is the
 starting point of the next window's update and reaches the tiles with that
 window's rebuild. The state sits in a 16-entry ring per channel that
 rotates while the estimator or a register access needs it, so an access
-waits until its amplifier reaches the ring head.
+waits until its amplifier reaches the ring head. The head entry has a
+clock gate of its own, so a write served at the parked head during
+collection replaces that entry without turning the ring.
 
 
 Loop behaviour

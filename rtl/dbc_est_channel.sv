@@ -249,8 +249,12 @@ module dbc_est_channel
 
   // State ring: ginv (16.4) and K (LSB 2^-21); the head amplifier sits at entry 0
   logic ring_clk;
-  logic [19:0] ring_ginv [16];
-  logic signed [19:0] ring_cubic [16];
+  logic [19:0] ring_ginv [1:15];
+  logic signed [19:0] ring_cubic [1:15];
+  logic [19:0] ring_ginv_head;
+  logic signed [19:0] ring_cubic_head;
+  logic [19:0] state_ginv [16];
+  logic signed [19:0] state_cubic [16];
   logic [19:0] next_ginv_state;
   logic signed [19:0] next_cubic_state;
 
@@ -262,7 +266,7 @@ module dbc_est_channel
   );
 
   always_ff @(posedge ring_clk) begin
-    for (int i = 0; i < 15; i++) begin
+    for (int i = 1; i < 15; i++) begin
       ring_ginv[i] <= ring_ginv[i + 1];
       ring_cubic[i] <= ring_cubic[i + 1];
     end
@@ -270,8 +274,33 @@ module dbc_est_channel
     ring_cubic[15] <= next_cubic_state;
   end
 
-  assign head_ginv = ring_ginv[0][19:4];
-  assign head_cubic = ring_cubic[0];
+  // Clock the head entry on its own gate. A write served while the ring is parked for collection
+  // replaces the head in place, since a rotation would move the parked head.
+  logic head_clk;
+
+  dbc_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (rotate || access_write),
+    .test_enable(test_mode),
+    .gated_clk  (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    ring_ginv_head <= rotate ? ring_ginv[1] : next_ginv_state;
+    ring_cubic_head <= rotate ? ring_cubic[1] : next_cubic_state;
+  end
+
+  always_comb begin
+    state_ginv[0] = ring_ginv_head;
+    state_cubic[0] = ring_cubic_head;
+    for (int i = 1; i < 16; i++) begin
+      state_ginv[i] = ring_ginv[i];
+      state_cubic[i] = ring_cubic[i];
+    end
+  end
+
+  assign head_ginv = state_ginv[0][19:4];
+  assign head_cubic = state_cubic[0];
 
   // Solve stage 1: two ratio dividers
   logic signed [19:0] error1;
@@ -360,8 +389,8 @@ module dbc_est_channel
   );
 
   always_ff @(posedge prepare_clk) begin
-    ginv_prepared <= $signed({2'b00, ring_ginv[2]}) - 22'(gain_product >>> (GAIN_STEP_SHIFT + 1));
-    cubic_prepared <= 25'(ring_cubic[2]) + 25'(cubic_step);
+    ginv_prepared <= $signed({2'b00, state_ginv[2]}) - 22'(gain_product >>> (GAIN_STEP_SHIFT + 1));
+    cubic_prepared <= 25'(state_cubic[2]) + 25'(cubic_step);
   end
 
   assign ginv_clamped = (ginv_prepared < $signed({2'b00, GINV_STATE_MIN})) ? GINV_STATE_MIN
@@ -381,8 +410,8 @@ module dbc_est_channel
                             : access_data[19:0];
 
   always_comb begin
-    next_ginv_state = ring_ginv[0];
-    next_cubic_state = ring_cubic[0];
+    next_ginv_state = state_ginv[0];
+    next_cubic_state = state_cubic[0];
     if (ring_init) begin
       next_ginv_state = GINV_STATE_NOMINAL;
       next_cubic_state = '0;
@@ -409,8 +438,8 @@ module dbc_est_channel
   );
 
   always_ff @(posedge prefetch_clk) begin
-    prefetch_cubic <= ring_cubic[0][19:4];
-    prefetch_magnitude <= ring_cubic[0][19] ? 16'(-ring_cubic[0][19:4]) : ring_cubic[0][19:4];
+    prefetch_cubic <= state_cubic[0][19:4];
+    prefetch_magnitude <= state_cubic[0][19] ? 16'(-state_cubic[0][19:4]) : state_cubic[0][19:4];
     prefetch_ginv <= head_ginv;
   end
 
@@ -486,7 +515,7 @@ module dbc_est_channel
   assign gain_position = gain_read_index - head;
 
   always_ff @(posedge clk) begin
-    gain_read_value <= ring_ginv[gain_position][19:4];
+    gain_read_value <= state_ginv[gain_position][19:4];
   end
 
 endmodule
