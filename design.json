@@ -65,12 +65,13 @@
     "data": [
       "tests/cases/top_*.hex"
     ],
-    "seconds": 32,
+    "seconds": 45,
     "plusargs": [
       "+test=workload",
       "+test=regmap",
       "+test=reset",
-      "+test=sysref"
+      "+test=sysref",
+      "+test=estwrite"
     ]
   },
   "spec": "doc/specification.rst",

@@ -226,6 +226,23 @@ so the simulations use the behavioural model in
 ``tests/models/ICGx1_ASAP7_75t_R.v``, and the tables' SRAMs use the models
 beside it.
 
+The top bench's ``estwrite`` run checks GINV and CUBIC writes that meet the
+end of a window. In 17 windows that SYSREF edges shorten to about 2,912
+cycles, it places the address and data handshake of a write to amplifier 5
+or 21 in every ``clk_core`` cycle from 30 cycles before the window's strobe
+to the strobe itself, and writes amplifiers 10 and 29 as well. Most first
+writes of a window find the ring head on their amplifier and most second
+writes find it 15 places away, and three writes start from other heads.
+After the window's rebuild, a write that answered OKAY must read as the
+model's update from the written value, and one that answered SLVERR as the
+update from the state before it. The run fails if a write misses its cycle.
+Case ``top_estwrite`` drives lanes A2, B2, A5 and B6 with codes whose dither
+correlations reach the residue limits for any table and inverse gain, so
+each result depends on the estimator state alone and not on which earlier
+writes reached the tiles. Before its late writes, the run writes both
+registers of every amplifier written late in the window before back to the
+model's value.
+
 Cells that placement repair adds stay off the supply nets until the flow's
 final ``global_connect``, so ``placed-check`` applies the stored rules in
 memory and reports how many pins they connect (1,532 in the placed tile).

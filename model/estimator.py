@@ -113,6 +113,14 @@ def cubic_register(cubic_state):
     return np.asarray(cubic_state, dtype=np.int64) & 0xFFFFFFFF
 
 
+def write_register(ginv_state, cubic_state, amplifier, cubic, value):
+    """Apply an accepted GINV (cubic False) or CUBIC register write to the state arrays in place."""
+    if cubic:
+        cubic_state[amplifier] = _sat(_signed(int(value), 32), CUBIC_MIN, CUBIC_MAX)
+    else:
+        ginv_state[amplifier] = max(int(value) & 0xFFFF, GINV_STATE_MIN >> GINV_FRACTION_BITS) << GINV_FRACTION_BITS
+
+
 def _signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value

@@ -15,7 +15,7 @@ import estimator
 import lane
 import tile
 import top
-from constants import REPOSITORY, SEGMENTS, LATENCY, MBLK_CYCLES
+from constants import REPOSITORY, SEGMENTS, LATENCY, MBLK_CYCLES, DITHER as DITHER_A
 
 CASES = os.path.join(REPOSITORY, "tests", "cases")
 COMMAND = "python3 model/make_cases.py"
@@ -419,15 +419,18 @@ def top_signals(records, seed):
 
 class TopCase:
     def __init__(self, name, title, records, sysref=(), core_resets=(), register_resets=(), seed=1,
-                 software_loads=(), forced_codes=None, signals=None):
+                 software_loads=(), forced_codes=None, signals=None, register_writes=None, checked_until=None):
         self.name = name
+        self.checked_until = records if checked_until is None else checked_until
+        self.appendix = []
         self.title = title
         self.records = records
         self.lanes = top_lanes(seed)
         self.signals = top_signals(records, seed) if signals is None else signals
         self.temperature = 40.0 * np.arange(records) / records
         self.model = top.Top(records, self.lanes, self.signals, self.temperature, sysref=sysref,
-                             core_resets=core_resets, software_loads=software_loads, forced_codes=forced_codes)
+                             core_resets=core_resets, software_loads=software_loads, forced_codes=forced_codes,
+                             register_writes=register_writes)
         self.rst_core_n = np.ones(records, dtype=np.int64)
         self.rst_reg_n = np.ones(records, dtype=np.int64)
         for first, length in core_resets:
@@ -490,9 +493,11 @@ class TopCase:
                     lane_dither |= dither[index][record] << (2 * index)
             words.append(lane_dither)
             sample_ok = bool(checked[:, record].all()) and record + LATENCY + 1 < self.records
+            kept = record < self.checked_until
+            sample_ok &= kept
             for pair in range(8):
                 words.append(((int(values[2 * pair + 1, record]) & 0xFFFF) << 16) |
-                             (int(values[2 * pair, record]) & 0xFFFF))
+                             (int(values[2 * pair, record]) & 0xFFFF) if kept else 0)
             output = min(record + LATENCY + 1, self.records - 1)
             control = int(model.sysref[record])
             control |= int(self.rst_core_n[record]) << 2
@@ -555,6 +560,7 @@ class TopCase:
         lines.append(f"{DROPPED_MAGIC:08x} {len(dropped):08x}")
         for entry in dropped:
             lines.append(f"{entry['end'] + 1:08x} {int(entry.get('abandoned', False)):08x}")
+        lines += self.appendix
         path = os.path.join(CASES, f"{self.name}_tables.hex")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -704,6 +710,221 @@ def case_top_sysref():
     return case
 
 
+# GINV and CUBIC writes whose handshakes fall 0 to 30 cycles before a window's strobe. The testbench writes both
+# registers of each amplifier written late in the window before back to the model's value, reads GINV of one
+# amplifier to set the ring head and then makes one or two late writes. Amplifiers 5 and 21 cover every offset
+# between them, and amplifiers 10 and 29 stand for the rest of each channel.
+LATE_MAGIC = 0xDBC71A7E
+LATE_FIRST_STROBE = 2501
+LATE_SPACING = 2912
+LATE_TAIL = 2800
+LATE_OTHERS = (10, 29)
+LATE_LANES = (2, 10, 5, 14)
+
+# Codes of the late-write lanes whose dither correlations reach the residue rails for any table and inverse gain.
+# The tiles get the result of whichever way the estimator took a late write, and with ordinary codes that would
+# change every later snapshot of the lane. On the rails each update depends on the state and the counts alone.
+CODE_HIGH1 = 0x7F
+CODE_HIGH2 = 0x1F
+
+
+def late_plan():
+    plan = []
+    heads = []
+
+    # Pairs 16 cycles apart, the first write with the ring head on its amplifier and the second 15 places away
+    for index in range(15):
+        first = 5 if index % 2 == 0 else 21
+        cubic = index % 4 >= 2
+        plan.append([(first, cubic, 30 - index), (26 - first, not cubic, 14 - index)])
+        heads.append(20 if index % 2 else 4)
+
+    # Single and other amplifiers, from other heads
+    plan.append([(21, False, 15)])
+    heads.append(12)
+    plan.append([(LATE_OTHERS[0], True, 30), (LATE_OTHERS[1], False, 10)])
+    heads.append(8)
+    return plan, heads
+
+
+# Window strobes with the parity each plan needs, and SYSREF edges that end every window there
+def late_strobes(plan, first_window):
+    strobes = []
+    start = first_window
+    for writes in plan:
+        strobe = LATE_FIRST_STROBE if not strobes else strobes[-1] + LATE_SPACING
+        if (strobe - writes[0][2]) % 2:
+            strobe += 1
+        strobes.append(strobe)
+    edges = []
+    for strobe in strobes:
+        edges += [start + (k * (strobe - start)) // 16 - 2 for k in range(1, 17)]
+        start = strobe
+    return strobes, edges
+
+
+# Dither of one lane, from the control words of a run without the closed loop
+def lane_dither(probe, index):
+    channel, position = divmod(index, 8)
+    dn = list(probe.channels[channel].dn)
+    strobe = list(probe.channels[channel].strobe)
+    for step in range(position + 1):
+        state = tile.Tile(channel * 8 + step).control(probe.rst_n, dn, strobe)
+        dn = [0 if word is None else word for word in state[2]]
+        strobe = [0 if bit is None else bit for bit in state[3]]
+    return np.array([0 if code is None else code for code in state[1]], dtype=np.int64)
+
+
+# Smallest inverse output of the rail codes over the extreme tables and inverse gains, with its sign checked
+def rail_margin():
+    codes = np.array([(b2 << 5) | b3 for b2 in (0, CODE_HIGH1) for b3 in (0, CODE_HIGH2)], dtype=np.int64)
+    pairs = np.array(list(itertools.product((0, 1), repeat=4)), dtype=np.int64)
+    code = np.repeat(codes, len(pairs))
+    bits = [np.tile(pairs[:, index], len(codes)) for index in range(4)]
+    tables = [estimator.build_table(c) for c in (estimator.CUBIC_MIN, 0, estimator.CUBIC_MAX)]
+    smallest = 1 << 16
+    for table1, table2, ginv1, ginv2 in itertools.product(tables, tables, (16384, 65535), (16384, 65535)):
+        _, u1, u2, _, _ = datapath.convert(code, *bits, table1, table2, ginv1, ginv2, [0] * 7)
+        if np.any((u1 > 0) != ((code >> 5) == CODE_HIGH1)) or np.any((u2 > 0) != ((code & 0x1F) == CODE_HIGH2)):
+            raise RuntimeError("a rail code gives an inverse output of the wrong sign")
+        smallest = min(smallest, int(np.abs(u1).min()), int(np.abs(u2).min()))
+    return smallest
+
+
+def case_top_estwrite():
+    rng = np.random.default_rng(41)
+    plan, heads = late_plan()
+    lanes = top_lanes(4)
+    probe = top.Top(1 << 14, lanes, [np.zeros(1 << 14)] * top.LANES, 0.0)
+    probe.startup()
+    strobes, edges = late_strobes(plan, probe.aligner_start)
+    records = strobes[-1] + LATE_TAIL
+    signals = [np.zeros(records)] * top.LANES
+    found = probe_strobes(records, lanes, signals, edges)
+    if found[:len(strobes)] != strobes or len(found) != len(strobes):
+        raise RuntimeError(f"the SYSREF edges give strobes {found}, the plan needs {strobes}")
+
+    # Update mode of each late-write amplifier in each window: the gain after a GINV write, K after a CUBIC
+    # write. The direction alternates so that the state stays in range.
+    late_amplifiers = [2 * lane + amp for lane in LATE_LANES for amp in (0, 1)]
+    signs = {}
+    turns = {(j, cubic): 0 for j in late_amplifiers for cubic in (False, True)}
+    for window, writes in enumerate(plan):
+        written = {j: cubic for j, cubic, _ in writes}
+        for j in late_amplifiers:
+            cubic = written.get(j, False)
+            increase = turns[j, cubic] % 2 == 0
+            turns[j, cubic] += 1
+            if cubic:
+                signs[window, j] = (-1, 1) if increase else (1, -1)
+            else:
+                signs[window, j] = (-1, -1) if increase else (1, 1)
+
+    # Random codes on every lane, rail codes on the late-write lanes. The snapshot of window w holds the codes
+    # of cycles strobe(w - 1) - 4 to strobe(w) - 5.
+    forced = {}
+    bounds = [strobe - 4 for strobe in strobes]
+    control = probe_run(records, lanes, signals, edges)
+    for index in range(top.LANES):
+        codes = rng.integers(0, 1 << 19, records).astype(np.int64)
+        if index in LATE_LANES:
+            dither = lane_dither(control, index)
+            window = np.searchsorted(bounds, np.arange(records), side="right")
+            window = np.minimum(window, len(plan) - 1)
+            for amp, shift, delay, high in ((0, 5, 2, CODE_HIGH1), (1, 0, 1, CODE_HIGH2)):
+                j = 2 * index + amp
+                pair = np.concatenate([np.zeros(delay, dtype=np.int64), dither[:-delay]])
+                target = np.array([signs[w, j] for w in range(len(plan))])[window, pair & 1]
+                positive = np.where(pair >> 1, -target, target) > 0
+                mask = 0x7F if amp == 0 else 0x1F
+                codes &= ~(mask << shift)
+                codes |= np.where(positive, high, 0) << shift
+        forced[index] = [(0, codes)]
+
+    # Restore writes: the testbench writes back both registers of each amplifier written late in the window before
+    def restores(number, ginv_state, cubic_state):
+        if number == 0:
+            return []
+        return [write for j, _, _ in plan[number - 1]
+                for write in ((j, False, int(ginv_state[j]) >> 4), (j, True, int(cubic_state[j]) & 0xFFFFFFFF))]
+
+    title = "Top, random codes, GINV and CUBIC writes 0 to 30 cycles before the strobes of short windows"
+    case = TopCase("top_estwrite", title, records, sysref=edges, seed=4, signals=signals, forced_codes=forced,
+                   register_writes=restores, checked_until=strobes[0] + 700)
+    case.build()
+    model = case.model
+    installed = [entry for entry in model.history if not entry["dropped"]]
+    if len(installed) != len(plan) or [entry["end"] + 1 for entry in installed] != strobes:
+        raise RuntimeError("the model does not solve every planned window")
+
+    # Every late-write amplifier's residues sit on their rails, with room for any settings and for one code at
+    # each end of the window
+    for index in LATE_LANES:
+        aligned = [cycle for cycle, _, _ in model.results[index].snapshots]
+        if any(strobe + 8 not in aligned for strobe in strobes):
+            raise RuntimeError(f"lane {index} takes its snapshots in cycles {aligned}, not 8 cycles after each strobe")
+    smallest = rail_margin()
+    rail = 1 << 19
+    for window, entry in enumerate(installed):
+        for index in LATE_LANES:
+            channel, position = divmod(index, 8)
+            _, residues, skip = estimator.compress_tile(entry["snapshot"][channel][16 * position:16 * position + 16])
+            words = entry["snapshot"][channel][16 * position:16 * position + 4]
+            totals = [int(words[0]) | int(words[1]) << 16, int(words[2]) | int(words[3]) << 16]
+            for amp in range(2):
+                for select, amplitude in enumerate(DITHER_A):
+                    sign = signs[window, 2 * index + amp][select]
+                    shift = max(0, totals[select].bit_length() - estimator.COUNT_KEEP_BITS)
+                    room = ((totals[select] - 2) * smallest - 2 * 32768 - sign * totals[select] * amplitude) >> shift
+                    expected = rail - 1 if sign > 0 else -rail
+                    if skip or residues[amp][select] != expected or room < rail:
+                        raise RuntimeError(f"window {window} lane {index} amplifier {amp + 1} amplitude {select + 1}: "
+                                           f"residue {residues[amp][select]}, room {room}")
+
+    # Results of each late write taken and refused
+    appendix = ["// late writes: strobe record, head amplifier and its GINV, then per write the amplifier, register,",
+                "// value, offset, GINV and CUBIC when refused, GINV and CUBIC when taken",
+                f"{LATE_MAGIC:08x} {len(plan):08x}"]
+    for window, (entry, writes) in enumerate(zip(installed, plan)):
+        ginv_before, cubic_before = entry["state_before"]
+        head = heads[window]
+        head_ginv = installed[window - 1]["ginv"][head] if window else estimator.GINV_STATE_NOMINAL >> 4
+        words = [strobes[window], head, int(head_ginv)]
+        for slot in range(2):
+            if slot >= len(writes):
+                words += [0xFFFFFFFF] + [0] * 7
+                continue
+            j, cubic, offset = writes[slot]
+            if cubic:
+                start = int(cubic_before[j])
+                value = start - 0x24000 if signs[window, j][1] > 0 else start + 0x24000
+            else:
+                start = int(ginv_before[j]) >> 4
+                value = start - 0x1357 if start > 0x9000 else start + 0x1357
+            ginv, cubic_state = ginv_before.copy(), cubic_before.copy()
+            estimator.write_register(ginv, cubic_state, j, cubic, value & 0xFFFFFFFF)
+            ginv, cubic_state, _ = estimator.solve(entry["snapshot"], ginv, cubic_state)
+            refused = (int(entry["ginv"][j]), int(estimator.cubic_register(entry["cubic"])[j]))
+            taken = (int(ginv[j]) >> 4, int(estimator.cubic_register(cubic_state)[j]))
+            if refused[int(cubic)] == taken[int(cubic)]:
+                raise RuntimeError(f"window {window}: the late write to amplifier {j} gives the same result taken and refused")
+            words += [j, int(cubic), value & 0xFFFFFFFF, offset, *refused, *taken]
+            print(f"top_estwrite: window {window} strobe {strobes[window]}: {'CUBIC' if cubic else 'GINV'}[{j}] "
+                  f"= {value & 0xFFFFFFFF:08x} at S - {offset}, refused {refused[0]:04x}/{refused[1]:08x}, "
+                  f"taken {taken[0]:04x}/{taken[1]:08x}")
+        appendix.append(" ".join(f"{word:08x}" for word in words))
+    case.appendix = appendix
+    print(f"top_estwrite: {len(plan)} windows, strobes {strobes[0]} to {strobes[-1]}, smallest rail output {smallest}")
+    return case
+
+
+# Top without the closed loop, its dither and control words in place
+def probe_run(records, lanes, signals, sysref):
+    model = top.Top(records, lanes, signals, 0.0, sysref=sysref)
+    model.startup()
+    return model
+
+
 # Strobe cycles of a run without the closed loop
 def probe_strobes(records, lanes, signals, sysref):
     model = top.Top(records, lanes, signals, 0.0, sysref=sysref)
@@ -730,6 +951,7 @@ TOP_CASES = {
     "top_calib": case_top_calib,
     "top_reset": case_top_reset,
     "top_sysref": case_top_sysref,
+    "top_estwrite": case_top_estwrite,
 }
 
 

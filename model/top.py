@@ -163,8 +163,10 @@ class SoftwareLoad:
 
 class Top:
     def __init__(self, records, lanes, signals, temperature, log2_window=12, timing=None,
-                 delays=None, sysref=(), core_resets=(), software_loads=(), forced_codes=None):
+                 delays=None, sysref=(), core_resets=(), software_loads=(), forced_codes=None,
+                 register_writes=None):
         self.records = records
+        self.register_writes = register_writes
         self.software_loads = sorted(software_loads, key=lambda load: load.record)
         self.forced_codes = forced_codes or {}
         self.sysref = np.zeros(records, dtype=np.int64)
@@ -336,6 +338,12 @@ class Top:
                 if any(w is None or not (w >> 16) & 1 for w in hub_words):
                     raise RuntimeError(f"window {number}: snapshot words of channel {channel} not defined")
                 snapshot[channel] = [w & 0xFFFF for w in hub_words]
+
+            # Register writes that the testbench makes before this window ends
+            if self.register_writes is not None:
+                for amplifier, cubic, value in self.register_writes(number, ginv_state, cubic_state):
+                    estimator.write_register(ginv_state, cubic_state, amplifier, cubic, value)
+            state_before = (ginv_state.copy(), cubic_state.copy())
             ginv_state, cubic_state, table_set = estimator.update(snapshot, ginv_state, cubic_state)
             load_start = strobe_cycle + timing.rebuild_first_item
 
@@ -347,7 +355,7 @@ class Top:
                                  "load_start": load_start,
                                  "ginv": estimator.ginv_value(ginv_state).copy(),
                                  "cubic": cubic_state.copy(), "tables": table_set.copy(),
-                                 "load_end": busy_until})
+                                 "load_end": busy_until, "state_before": state_before})
             results = self._simulate()
         self.results = results
         return results

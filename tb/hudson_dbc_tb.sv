@@ -6,7 +6,7 @@ module hudson_dbc_tb;
   timeprecision 1ps;
 
   localparam int LANES = 16;
-  localparam int MAX_RECORDS = 24576;
+  localparam int MAX_RECORDS = 65536;
   localparam int WORDS = 26;
   localparam int FLUSH_CYCLES = 64;
   localparam int LATENCY_SPEC = 16;
@@ -481,6 +481,57 @@ module hudson_dbc_tb;
     axi_read_timed(address, 0, data, response);
   endtask
 
+  // Write whose address and data handshake is the clk_reg edge that starts a given record, which must be
+  // even. The valids go up two register cycles earlier, so an idle port raises its readies in the cycle between.
+  // The record of that edge comes back in taken, that of the first cycle with bvalid high in answered.
+  task automatic placed_write(input logic [15:0] address, input logic [31:0] data, input int handshake,
+                              output logic [1:0] response, output int taken, output int answered);
+    int waited;
+    taken = -1;
+    answered = -1;
+    while (record < handshake - 4 && !replay_done) begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+    end
+    if (record != handshake - 4 || handshake % 2 != 0) begin
+      response = 2'b11;
+      return;
+    end
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+
+    // Note the readies and the response, and drop the valids after the edge that takes them
+    waited = 0;
+    forever begin
+      @(negedge clk_core);
+      if (taken < 0 && s_axi_awready && s_axi_wready)
+        taken = record + 2;
+      if (s_axi_bvalid) begin
+        answered = record;
+        break;
+      end
+      if (taken >= 0 && record >= taken) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (++waited > 2 * AXI_TIMEOUT) begin
+        fail($sformatf("placed write %h: no response after %0d cycles", address, waited));
+        response = 2'b11;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        return;
+      end
+    end
+    response = s_axi_bresp;
+    reg_drive_point();
+    s_axi_bready = 1'b0;
+  endtask
+
   // A read that runs beside the test's own accesses
   bit side_read_go;
   logic [15:0] side_read_address;
@@ -665,7 +716,7 @@ module hudson_dbc_tb;
   endfunction
 
   // Model results after each window: strobe record, ginv, K, SRAM words, snapshot words
-  localparam int RESULT_WORDS = 16384;
+  localparam int RESULT_WORDS = 65536;
   logic [31:0] results [RESULT_WORDS];
   int result_windows;
   int window_words;
@@ -897,6 +948,168 @@ module hudson_dbc_tb;
     end
     expect_dropped("DROPPED after calibration");
     expect_read(ADDR_REALIGN, 32'(expected_realign), 32'hFFFF, OKAY, "REALIGN after calibration");
+  endtask
+
+  // Late estimator writes of the case: per window the strobe record, the amplifier whose GINV read sets the ring
+  // head and its value, then two writes, each as amplifier, CUBIC flag, value, offset before the strobe, GINV and
+  // CUBIC after the window with the write refused, and with it taken
+  localparam logic [31:0] LATE_MAGIC = 32'hDBC7_1A7E;
+  localparam int LATE_SLOTS = 2;
+  localparam int LATE_SLOT_WORDS = 8;
+  localparam int LATE_WINDOW_WORDS = 3 + LATE_SLOTS * LATE_SLOT_WORDS;
+  localparam int LATE_OFFSETS = 31;
+
+  int late_okay [LATE_OFFSETS];
+  int late_error [LATE_OFFSETS];
+  int late_covered [LATE_OFFSETS];
+  logic [1:0] late_response [LATE_SLOTS];
+
+  function automatic int late_base();
+    int base;
+    base = dropped_base();
+    if (base < 0)
+      return -1;
+    base += 2 + 2 * int'(results[base + 1]);
+    if (base + 2 > RESULT_WORDS || results[base] !== LATE_MAGIC || base + 2 + int'(results[base + 1]) * LATE_WINDOW_WORDS > RESULT_WORDS)
+      return -1;
+    return base;
+  endfunction
+
+  function automatic logic [31:0] late_word(input int window, input int index);
+    return results[late_base() + 2 + window * LATE_WINDOW_WORDS + index];
+  endfunction
+
+  function automatic logic [31:0] late_field(input int window, input int slot, input int index);
+    return late_word(window, 3 + slot * LATE_SLOT_WORDS + index);
+  endfunction
+
+  function automatic logic [15:0] late_address(input int window, input int slot);
+    int amplifier;
+    amplifier = int'(late_field(window, slot, 0));
+    return late_field(window, slot, 1)[0] ? cubic_address(amplifier) : ginv_address(amplifier);
+  endfunction
+
+  function automatic string late_name(input int window, input int slot);
+    string register;
+    if (late_field(window, slot, 1)[0])
+      register = "CUBIC";
+    else
+      register = "GINV";
+    return $sformatf("%s[%0d] at S - %0d", register, late_field(window, slot, 0), late_field(window, slot, 3));
+  endfunction
+
+  function automatic string response_name(input logic [1:0] response);
+    if (response === OKAY)
+      return "OKAY";
+    else if (response === SLVERR)
+      return "SLVERR";
+    return $sformatf("%b", response);
+  endfunction
+
+  // Read both registers of each amplifier written late, against the model with the write taken or refused
+  task automatic late_results(input int window);
+    int amplifier;
+    int taken;
+    string what;
+    for (int slot = 0; slot < LATE_SLOTS; slot++) begin
+      amplifier = int'(late_field(window, slot, 0));
+      if (late_field(window, slot, 0) === 32'hFFFF_FFFF || (late_response[slot] !== OKAY && late_response[slot] !== SLVERR))
+        continue;
+      taken = late_response[slot] === OKAY ? 2 : 0;
+      what = $sformatf("window %0d, %s answered %s", window, late_name(window, slot), response_name(late_response[slot]));
+      expect_read(ginv_address(amplifier), late_field(window, slot, 4 + taken), 32'hFFFF_FFFF, OKAY, {what, ", GINV after the window"});
+      expect_read(cubic_address(amplifier), late_field(window, slot, 5 + taken), 32'hFFFF_FFFF, OKAY, {what, ", CUBIC after the window"});
+    end
+  endtask
+
+  // Test: GINV and CUBIC writes whose handshakes fall 0 to 30 cycles before the strobes of short windows, each
+  // checked against the model with the write taken if it answered OKAY and refused if it answered SLVERR
+  // (case top_estwrite)
+  task automatic test_estwrite();
+    int windows;
+    int strobe;
+    int offset;
+    int taken;
+    int answered;
+    int head;
+    string line;
+
+    windows = late_base() < 0 ? 0 : int'(results[late_base() + 1]);
+    if (windows == 0 || windows != result_windows) begin
+      fail($sformatf("the results file plans late writes in %0d windows and has results of %0d", windows, result_windows));
+      return;
+    end
+    stream_end = result_strobe(0) + 700;
+    for (int offset_index = 0; offset_index < LATE_OFFSETS; offset_index++) begin
+      late_okay[offset_index] = 0;
+      late_error[offset_index] = 0;
+      late_covered[offset_index] = 0;
+    end
+    wait_status(STATUS_READY, 1'b1, 400, "start-up load");
+
+    for (int window = 0; window < windows; window++) begin
+      strobe = result_strobe(window);
+      if (late_word(window, 0) !== 32'(strobe))
+        fail($sformatf("window %0d: the late writes are planned for a strobe in record %0d, the results give %0d", window, late_word(window, 0), strobe));
+
+      // Results of the window before, then its registers written back with the refused results
+      if (window > 0) begin
+        wait_record(result_strobe(window - 1) + 16);
+        wait_status(STATUS_EST_BUSY, 1'b0, 600, $sformatf("window %0d rebuild", window - 1));
+        late_results(window - 1);
+        for (int slot = 0; slot < LATE_SLOTS; slot++) begin
+          if (late_field(window - 1, slot, 0) === 32'hFFFF_FFFF)
+            continue;
+          expect_write(ginv_address(int'(late_field(window - 1, slot, 0))), late_field(window - 1, slot, 4), OKAY,
+                       $sformatf("window %0d, GINV written back after %s", window, late_name(window - 1, slot)));
+          expect_write(cubic_address(int'(late_field(window - 1, slot, 0))), late_field(window - 1, slot, 5), OKAY,
+                       $sformatf("window %0d, CUBIC written back after %s", window, late_name(window - 1, slot)));
+        end
+      end
+
+      // Ring head, then the late writes
+      head = int'(late_word(window, 1));
+      expect_read(ginv_address(head), late_word(window, 2), 32'hFFFF_FFFF, OKAY, $sformatf("window %0d, GINV[%0d] that sets the ring head", window, head));
+      line = $sformatf(" in record %0d", record);
+      for (int slot = 0; slot < LATE_SLOTS; slot++) begin
+        late_response[slot] = 2'b11;
+        if (late_field(window, slot, 0) === 32'hFFFF_FFFF)
+          continue;
+        offset = int'(late_field(window, slot, 3));
+        placed_write(late_address(window, slot), late_field(window, slot, 2), strobe - offset, late_response[slot], taken, answered);
+        if (taken != strobe - offset) begin
+          fail($sformatf("window %0d: %s could not be placed in record %0d (record %0d, handshake %0d)", window, late_name(window, slot), strobe - offset,
+                         record, taken));
+          late_response[slot] = 2'b11;
+          continue;
+        end
+        if (late_response[slot] === OKAY)
+          late_okay[offset]++;
+        else if (late_response[slot] === SLVERR)
+          late_error[offset]++;
+        else
+          fail($sformatf("window %0d: %s answered %s", window, late_name(window, slot), response_name(late_response[slot])));
+        if (late_field(window, slot, 0) % 16 == 5)
+          late_covered[offset]++;
+        line = {line, $sformatf(", %s %s with bvalid %0d cycles after the handshake", late_name(window, slot), response_name(late_response[slot]),
+                                answered - taken)};
+      end
+      $display("top bench: window %0d, strobe in record %0d, head after GINV[%0d]%s", window, strobe, head, line);
+    end
+    wait_record(result_strobe(windows - 1) + 16);
+    wait_status(STATUS_EST_BUSY, 1'b0, 600, $sformatf("window %0d rebuild", windows - 1));
+    late_results(windows - 1);
+
+    // OKAY and SLVERR per offset, and every offset written on amplifier 5 or 21
+    line = "";
+    for (int offset_index = LATE_OFFSETS - 1; offset_index >= 0; offset_index--) begin
+      line = {line, $sformatf(" %0d:%0d/%0d", offset_index, late_okay[offset_index], late_error[offset_index])};
+      if (late_covered[offset_index] == 0)
+        fail($sformatf("no late write to amplifier 5 or 21 at S - %0d", offset_index));
+    end
+    $display("top bench: late writes OKAY/SLVERR by offset before the strobe:%s", line);
+    expect_dropped("DROPPED after the late writes");
+    expect_read(ADDR_REALIGN, 32'(expected_realign), 32'hFFFF, OKAY, "REALIGN after the late writes");
   endtask
 
   // Test: register map, reset values, access rules and channel orderings
@@ -1532,7 +1745,7 @@ module hudson_dbc_tb;
     if (!$value$plusargs("report=%d", report_limit))
       report_limit = REPORT_LIMIT;
     $display("top bench: test %s, core period %0.6f ns", test_name, period_ns);
-    case_name = test_name == "reset" || test_name == "sysref" ? test_name : "calib";
+    case_name = test_name == "reset" || test_name == "sysref" || test_name == "estwrite" ? test_name : "calib";
     void'(read_case(case_name));
     void'(read_results(case_name));
     if (test_name == "regmap")
@@ -1545,6 +1758,7 @@ module hudson_dbc_tb;
       "regmap": test_regmap();
       "reset": test_reset();
       "sysref": test_sysref();
+      "estwrite": test_estwrite();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("top bench: test sequence done");
