@@ -243,6 +243,16 @@ writes reached the tiles. Before its late writes, the run writes both
 registers of every amplifier written late in the window before back to the
 model's value.
 
+The ``estwrite`` run has these gaps. Each offset gets a write to amplifier
+5 or to amplifier 21, not one to each, because the port takes the next
+write only 16 cycles after the last and two late writes fit in a window.
+Only three writes find the ring head away from their own amplifier or 15
+places from it. On the four forced lanes the solve sees residues at their
+limits only, so the dividers' ordinary quotients are checked on the other
+lanes alone. Samples are compared with the model up to 700 cycles after the
+first strobe, since later tables depend on which late writes were taken.
+The other top runs were not repeated at 32 segments.
+
 Cells that placement repair adds stay off the supply nets until the flow's
 final ``global_connect``, so ``placed-check`` applies the stored rules in
 memory and reports how many pins they connect (1,532 in the placed tile).
