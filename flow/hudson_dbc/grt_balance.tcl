@@ -13,13 +13,26 @@ set first_step_ps 20.0
 set slow_corner [lindex $::env(CORNERS) 0]
 set tile_insertion [tile_insertion $::env(HUDSON_TILE_LIB_SLOW)]
 
-# Reroute changed nets with the same layer costs as the first route. Without -resistance_aware the
-# nets that repair touched went back to M3, and a lane code to tile B1 read 4.2 kohm extracted.
+# Finish an incremental route with the same layer costs as the first route. Without
+# -resistance_aware the nets that repair touched went back to M3, and a lane code to tile B1 read
+# 4.2 kohm extracted. The incremental route of this router can stop with GRT-0183 (heap underflow
+# in its 3D maze search) when a net cannot leave the region it is confined to, as it did after
+# slew repair with the estimator's head-write change. Route every net again in that case.
+proc finish_route {report} {
+  if {[catch {global_route -end_incremental -resistance_aware -congestion_report_file $report} message]} {
+    if {![string match *GRT-0183* $message]} {
+      error $message
+    }
+    puts "grt_balance.tcl: incremental route stopped with $message, routing every net again"
+    global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $report
+  }
+}
+
+# Reroute changed nets
 proc route_changes {} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -resistance_aware \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
+  finish_route $::env(REPORTS_DIR)/congestion_post_balance.rpt
   estimate_parasitics -global_routing
 }
 
@@ -32,8 +45,7 @@ proc start_changes {} {
 
 proc end_changes {} {
   detailed_placement
-  global_route -end_incremental -resistance_aware \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
+  finish_route $::env(REPORTS_DIR)/congestion_post_balance.rpt
   estimate_parasitics -global_routing
 }
 
