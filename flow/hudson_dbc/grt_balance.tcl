@@ -13,43 +13,13 @@ set first_step_ps 20.0
 set slow_corner [lindex $::env(CORNERS) 0]
 set tile_insertion [tile_insertion $::env(HUDSON_TILE_LIB_SLOW)]
 
-# Route incrementally with the same layer costs as the first route. Without -resistance_aware the
+# Reroute changed nets with the same layer costs as the first route. Without -resistance_aware the
 # nets that repair touched went back to M3, and a lane code to tile B1 read 4.2 kohm extracted.
-#
-# The incremental route of this router can stop with GRT-0183 (heap underflow in its 3D maze
-# search) when a net cannot leave the region it is confined to. With the estimator's head-write
-# change it stopped so inside slew repair, on a net of a buffer that the repair had just added. On
-# GRT-0183 alone, close the incremental session, route every net again with this stage's settings
-# and go on; any other error stops the stage.
-proc route_after_fault {message report} {
-  if {![string match *GRT-0183* $message]} {
-    error $message
-  }
-  puts "grt_balance.tcl: incremental route stopped with $message, routing every net again"
-  catch {global_route -end_incremental}
-  global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $report
-  estimate_parasitics -global_routing
-}
-
-proc finish_route {report} {
-  if {[catch {global_route -end_incremental -resistance_aware -congestion_report_file $report} message]} {
-    route_after_fault $message $report
-  }
-}
-
-# Run a repair, and run it again after a full route if its incremental route stopped
-proc repair_step {step} {
-  if {[catch {$step} message]} {
-    route_after_fault $message $::env(REPORTS_DIR)/congestion_post_balance.rpt
-    $step
-  }
-}
-
-# Reroute changed nets
 proc route_changes {} {
   global_route -start_incremental
   detailed_placement
-  finish_route $::env(REPORTS_DIR)/congestion_post_balance.rpt
+  global_route -end_incremental -resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
   estimate_parasitics -global_routing
 }
 
@@ -62,7 +32,8 @@ proc start_changes {} {
 
 proc end_changes {} {
   detailed_placement
-  finish_route $::env(REPORTS_DIR)/congestion_post_balance.rpt
+  global_route -end_incremental -resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
   estimate_parasitics -global_routing
 }
 
@@ -345,14 +316,14 @@ estimate_parasitics -global_routing
 # the estimator's clock gates kept 361 ps of slew against the limit of 320 ps, which sign-off
 # measures in both modes (sixteenth pass).
 unset_case_analysis [get_ports test_mode]
-repair_step repair_design_helper
+repair_design_helper
 route_changes
 
 # Hold test_mode at 0 again, as from the clock tree step on, then repair setup and hold
 set_case_analysis 0 [get_ports test_mode]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_step repair_timing_helper
+repair_timing_helper
 route_changes
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -63,7 +63,8 @@ for {set round 1} {$round <= 6} {incr round} {
       -net_name grt_hold_patch_net_$patched
   }
   detailed_placement
-  finish_route $::env(REPORTS_DIR)/congestion_post_hold_patch.rpt
+  global_route -end_incremental -resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_patch.rpt
   estimate_parasitics -global_routing
   puts "grt_hold.tcl: round $round, [llength $pins] hold buffers"
 }
