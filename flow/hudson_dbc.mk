@@ -40,7 +40,7 @@ TOP_FLOORPLAN_INPUTS = flow/hudson_dbc/slot_grid.tcl flow/hudson_dbc/floorplan.t
 TOP_PLACE_INPUTS = flow/hudson_dbc/outputs.tcl flow/hudson_dbc/scan.tcl
 TOP_CTS_INPUTS = flow/hudson_dbc/backend.mk flow/hudson_dbc/cts.mk flow/hudson_dbc/clock_tree.tcl \
   flow/hudson_dbc/clock_common.tcl flow/hudson_dbc/clock_balance.tcl flow/hudson_dbc/port_registers.tcl
-TOP_ROUTE_INPUTS = flow/hudson_dbc/route.mk flow/hudson_dbc/grt_rules.tcl flow/hudson_dbc/lane_repeaters.tcl \
+TOP_ROUTE_INPUTS = flow/hudson_dbc/route.mk flow/hudson_dbc/grt_rules.tcl flow/hudson_dbc/lane_repeaters.tcl flow/hudson_dbc/scan_repeaters.tcl \
   flow/hudson_dbc/grt_balance.tcl flow/hudson_dbc/grt_hold.tcl
 TOP_ECO_INPUTS = flow/hudson_dbc/eco.mk flow/hudson_dbc/route_eco.tcl flow/hudson_dbc/route_eco_apply.tcl \
   flow/hudson_dbc/route_eco_size.tcl flow/hudson_dbc/slew_common.tcl flow/hudson_dbc/route_clean.tcl \

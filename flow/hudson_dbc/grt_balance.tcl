@@ -316,7 +316,59 @@ estimate_parasitics -global_routing
 # the estimator's clock gates kept 361 ps of slew against the limit of 320 ps, which sign-off
 # measures in both modes (sixteenth pass).
 unset_case_analysis [get_ports test_mode]
+
+# Keep slew repair off the nets whose pins lie on both sides of a tile and within its rows. No
+# horizontal layer crosses a tile for the router, so such a net goes round through a channel, and a
+# piece that a new buffer leaves on both sides of the tile must leave the box of its pins. The
+# resizer's incremental route keeps to that box and stopped with GRT-0183 (heap underflow in the
+# maze search) on the twenty-second pass, which ends the session. The routed stage's slew step
+# sizes the drivers of these nets where they need it.
+set block [ord::get_db_block]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dbc_tile"} {
+    lappend tile_boxes [$inst getBBox]
+  }
+}
+set crossing_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach term [$net getBTerms] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  foreach box $tile_boxes {
+    if {$y_low < [$box yMax] && $y_high > [$box yMin] && $x_low < [$box xMin] && $x_high > [$box xMax]} {
+      lappend crossing_nets [$net getName]
+      break
+    }
+  }
+}
+puts "grt_balance.tcl: slew repair leaves [llength $crossing_nets] nets across a tile alone"
+if {[llength $crossing_nets]} {
+  set_dont_touch [get_nets $crossing_nets]
+}
 repair_design_helper
+if {[llength $crossing_nets]} {
+  unset_dont_touch [get_nets $crossing_nets]
+}
 route_changes
 
 # Hold test_mode at 0 again, as from the clock tree step on, then repair setup and hold

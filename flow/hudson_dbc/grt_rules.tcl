@@ -22,3 +22,6 @@ set_global_routing_layer_adjustment M8 1.0
 
 # Place the lane-code and dither repeaters before the first route
 source $::env(HUDSON_FLOW)/lane_repeaters.tcl
+
+# Place the repeaters of the scan inputs that climb to another row
+source $::env(HUDSON_FLOW)/scan_repeaters.tcl
