@@ -401,7 +401,11 @@ under the tile's pin. Each repeater then drives one slot height of M7
 (about 87 um) and the last one only the hop into its tile, so the delay
 depends little on how heavily M7 over a tile extracts. The port buffers
 stay, and one that placement left north of the south ring goes back beside
-its port.
+its port. The scan inputs of channel B enter in the channel between rows 1
+and 2 and reach tile B0's east edge in row 3. Their buffers are replaced
+in the same way by a repeater beside the port, one in the channel between
+columns 0 and 1, one at the turn into the channel east of B0 and one in
+the channel between rows 2 and 3.
 
 The global router blocks its top layer over any block whose obstruction
 reaches the layer below. With M7 as its top layer it therefore routed no
@@ -409,6 +413,14 @@ wire over a tile, and the lane codes went round the tiles on M3 in the
 channels and the west ring. The route stage gives the global router M8 as
 its top signal layer at no capacity, so that M7 stays open over the tiles,
 and gives detailed routing M7 back as its top layer before it starts.
+
+Slew repair at global route leaves alone every net whose pins lie on both
+sides of a tile and within its rows. No horizontal layer crosses a tile
+for the router, so such a net runs round the tile through a channel, and
+the resizer's incremental route of a piece that a new buffer leaves on
+both sides of the tile keeps to the box of its pins, finds no path and
+stops the session with GRT-0183. The routed top's slew step sizes the
+drivers of these nets where extraction puts them over the limit.
 
 After repair, the hold patch buffers register inputs up to 5 ps of hold
 slack, and up to 45 ps on paths whose two clocks run on separate branches

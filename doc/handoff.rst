@@ -5,12 +5,15 @@ Hand-off report
 Hudson-DBC is handed to chip integration as one hard block, the L-shaped
 top ``hudson_dbc`` with 16 copies of the lane tile ``dbc_tile`` inside it.
 The tile is that of release 1.0 (run ``tile-s96-r15``, signed off again as
-``tile-s96-r16``). The top is the layout of run ``top-s96-r21``, with the
-hub's register port reset and snapshot collection changes of the `Release
-notes <release.rst>`_, signed off with the sign-off command and the own
-checks of the routed hierarchy. That run took the repaired database of run
-``top-s96-r19`` through the flow's later stages one by one and was not made
-by one uninterrupted ``make signoff``. This page gives what is delivered,
+``tile-s96-r16`` and ``tile-s96-r22``). The top is the layout of run
+``top-s96-r21``, with the hub's register port reset and snapshot collection
+changes of the `Release notes <release.rst>`_, which passed the sign-off
+command and the own checks of the routed hierarchy. That run took the
+repaired database of run ``top-s96-r19`` through the flow's later stages one
+by one and was not made by one uninterrupted ``make signoff``, so the top is
+not signed off. Its RTL also lacks the estimator's head-write change of the
+main branch, whose top has no layout yet (`Release notes <release.rst>`_).
+This page gives what is delivered,
 the figures of those runs against the specification, what you must provide
 around the block and what was not run. The ports, the register map and the
 port budgets are in `Ports and registers <interface.rst>`_ and `Integration
@@ -25,8 +28,8 @@ the top are estimates, with each SRAM counted at 2.5 mW.
 Delivered views
 ===============
 
-``make handoff`` writes the set into ``build/handoff`` from the signed-off
-databases and lists every file with its sha256 and the sha256 of the
+``make handoff`` writes the set into ``build/handoff`` from the routed
+databases of the runs named above and lists every file with its sha256 and the sha256 of the
 database it was written from in ``build/handoff/MANIFEST``. It fails when a
 view is missing, empty or written from another database.
 
@@ -52,7 +55,7 @@ view is missing, empty or written from another database.
    * - ``dbc_tile.gds``, ``dbc_tile.lef``
      - Layout and abstract of the tile
    * - ``dbc_tile_ss.lib``, ``dbc_tile_tt.lib``, ``dbc_tile_ff.lib``
-     - The tile's timing views, the ones the top was built and signed off
+     - The tile's timing views, the ones the top was built and checked
        with
    * - ``dbc_tile.v``, ``dbc_tile.spef``, ``dbc_tile_func.sdc``,
        ``dbc_tile_shift.sdc``
@@ -73,7 +76,7 @@ Results against the specification
 
    * - Target
      - Specification
-     - Run of record
+     - Runs tile-s96-r15, top-s96-r21
    * - Setup at SS
      - met in every mode
      - tile +7.7 ps, top +64.9 ps (a snapshot index register into a count store of the estimator) at sign-off
@@ -195,8 +198,14 @@ What was not run or stays open
        ``top-s96-r19`` through the sizing, reroute and trim stages, run one
        by one as the flow's recipe runs them, and its reroute stage was
        started in its third session with the two nets of the first two
-       sessions listed. A rebuild of the whole top with ``make signoff``
-       from the same commit has not been run.
+       sessions listed. It is not signed off.
+   * - Estimator head-write change
+     - The main branch's estimator stores a GINV or CUBIC write served at
+       the parked ring head. ``make signoff`` of that RTL stopped in the
+       top's global-route stage with GRT-0183 (the router's incremental
+       route of a net with pins on both sides of tile B0 within row 3). The
+       flow was changed so that the stage passes, but ``make signoff`` has
+       not been run again, so the delivered top does not have the change.
    * - Reroute stage stops on pins without access
      - The reroute stage of the routed top stops with DRT-1231 on the
        scan-enable pins of ``u_aligner.smp_data[130]`` and

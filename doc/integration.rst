@@ -219,7 +219,7 @@ window length, on the tables or on resets of the register domain.
 Hand-off set
 ============
 
-You build the views of both levels from their signed-off databases with::
+You build the views of both levels from their routed databases with::
 
    make handoff
 
@@ -245,7 +245,7 @@ inputs has changed, and then checks the whole set.
        ``dbc_tile_ff.lib``
      - ``build/dbc_tile/views``
      - The tile's abstract and timing views, the files that the top was
-       built and signed off with
+       built and checked with
    * - ``hudson_dbc.lef``
      - the top's ``6_final.odb``
      - Abstract of the L, with the notch free on every layer

@@ -5,7 +5,7 @@ Release notes
 Changes after release 1.0
 =========================
 
-Two changes to the hub's RTL follow release 1.0 and are not in it. You get them from the
+Three changes to the hub's RTL follow release 1.0 and are not in it. You get them from the
 main branch.
 
 - The register port drives ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
@@ -16,26 +16,38 @@ main branch.
 - A window that ends during snapshot collection replaces the window being collected, which
   is counted in DROPPED. In release 1.0 the estimator kept collecting, so its estimate and
   tables came from a mixture of the two windows.
+- A GINV or CUBIC write that the estimator serves at the parked ring head during collection
+  is stored. In release 1.0 and in run ``top-s96-r21`` a write to amplifier 5 or 21 that was
+  accepted from about 20 to 5 ``clk_core`` cycles before a window's strobe completed with
+  OKAY and had no effect, so the tiles received tables computed from the old state.
 
-The top with these changes is signed off. Its layout of run ``top-s96-r21`` gave
-SIGNOFF PASS on the tile's views of release 1.0, and every own check of the routed hierarchy
-passed:
+The top with these changes is not signed off. ``make signoff`` from a fresh clone of commit
+``fe43ac0`` signed off the tile and stopped in the top's global-route stage with GRT-0183, a
+fault of the router's incremental route on a net that slew repair left with its pins on both
+sides of tile B0 within row 3. Slew repair at global route now leaves nets across a tile alone
+and channel B's scan inputs get planned repeaters, with which the stage passes from that run's
+clock tree, but ``make signoff`` has not been run again. The top of the current RTL has no
+layout.
+
+The last routed top is that of run ``top-s96-r21``, whose RTL has the first two changes and
+not the third. It gave SIGNOFF PASS on the tile's views of release 1.0, and every own check of
+the routed hierarchy passed:
 
 .. code-block:: text
 
    SIGNOFF PASS hudson_dbc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The flow of the top changed with it in three places. A tile clock pin arrival that
-extraction moves is balanced on the routed wires: a side of the tile trunk can be fed from
-the clock pin through a root buffer and delay cells of its own, and its buffers are trimmed
-by flavor after the reroute. The routed top's drivers of nets over the slew limit are sized
-up, and slow clock loads are split off at global route from 58 ps. The top clock check now
-also judges the plan's 20 ps between tile clock pins. The run took the nineteenth pass's
-repaired database through these stages one by one, as the flow's recipe runs them, and was
-not made by one uninterrupted ``make signoff``.
+That run took the nineteenth pass's repaired database through the sizing, reroute and trim
+stages one by one, as the flow's recipe runs them, and was not made by one uninterrupted
+``make signoff``, so it is not signed off. The flow of the top changed with it in three places.
+A tile clock pin arrival that extraction moves is balanced on the routed wires: a side of the
+tile trunk can be fed from the clock pin through a root buffer and delay cells of its own, and
+its buffers are trimmed by flavor after the reroute. The routed top's drivers of nets over the
+slew limit are sized up, and slow clock loads are split off at global route from 58 ps. The top
+clock check now also judges the plan's 20 ps between tile clock pins.
 
-``make handoff`` writes the hand-off set from this layout. `Hand-off report <handoff.rst>`_
-gives its figures. The release 1.0 section below is unchanged.
+``make handoff TOP_FLOW_VARIANT=r21`` writes the hand-off set from that layout. `Hand-off
+report <handoff.rst>`_ gives its figures. The release 1.0 section below is unchanged.
 
 
 Release 1.0

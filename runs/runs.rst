@@ -81,6 +81,11 @@ top-s96-r20      top    c1b040e    final       +57.8      0         +1.7       0
 top-s96-r20      top    c1b040e    sign-off    +58.3      0         +4.0       0         0      7,926.4      top_mend_route
 top-s96-r21      top    c1b040e    final       +64.9      0         +1.7       0         0      7,926.4      top_mend_route
 top-s96-r21      top    c1b040e    sign-off    +64.9      0         +4.0       0         0      7,926.4      top_mend_route
+tile-s96-r22     tile   fe43ac0    sign-off    +7.7       0         +5.7       0         0      3,839.7      top_write_mend
+top-s96-r22      top    fe43ac0    global rt   --         --        --         --        --     --           top_write_mend
+top-s96-r22e     top    --         global rt   -129.5     -139.7    +5.2       0         --     --           top_write_mend
+top-s96-r22x     top    --         global rt   -147.2     --        --         --        --     --           top_write_mend
+top-s96-r22s     top    4a5eae3    global rt   +1.8       0         +5.5       0         --     --           top_write_mend
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -11,19 +11,21 @@ L-shaped top `hudson_dbc`.
 
 <img src="runs/top_route_r21.png" width="480" alt="Routed top at 96 segments">
 
-*The routed top of run top-s96-r21, drawn from its GDS with the tiles as outlines and the M8
-and M9 supply mesh left out: 16 tiles under the top's M7, the hub with its two SRAMs, and
-the notch left free in the north-east for the sample-clock buffer.*
+*The routed top of run top-s96-r21, the last routed top, drawn from its GDS with the tiles as
+outlines and the M8 and M9 supply mesh left out: 16 tiles under the top's M7, the hub with its
+two SRAMs, and the notch left free in the north-east for the sample-clock buffer. Its RTL is
+that of the main branch before the estimator's head-write change.*
 
 ## Targets and results
 
 The tile's figures come from run tile-s96-r15 (`runs/record.rst`), whose tile is unchanged
-and was signed off again as tile-s96-r16. The top's figures come from run top-s96-r21
-(`runs/top_mend_route.rst`), the layout of the hub's current RTL. It took run top-s96-r19's
-repaired database through the trunk balance, reroute and trim of commit `c1b040e`, stage by
-stage, and was signed off with the sign-off command and the own checks of the routed
-hierarchy. Top figures that include an SRAM rest on the fakeram model (typical view only,
-2.5 mW each) and are estimates.
+and was signed off again as tile-s96-r16 and tile-s96-r22. The top's figures come from run
+top-s96-r21 (`runs/top_mend_route.rst`), the layout of the hub's RTL before the estimator's
+head-write change. It took run top-s96-r19's repaired database through the trunk balance,
+reroute and trim of commit `c1b040e`, stage by stage, and passed the sign-off command and the
+own checks of the routed hierarchy. It was not made by one uninterrupted `make signoff`, so it
+is not signed off. Top figures that include an SRAM rest on the fakeram model (typical view
+only, 2.5 mW each) and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,28 +80,37 @@ RTL freeze of release 1.0 is at commit `505e30c`.
 
 ## After release 1.0
 
-The main branch holds two changes to the hub's RTL that release 1.0 does not have. The
+The main branch holds three changes to the hub's RTL that release 1.0 does not have. The
 register port now drives its readies and valids low as soon as `rst_reg_n` falls, as AXI
 requires of a slave in reset, so no response of a cancelled transaction appears after a
 short reset. A window that ends during snapshot collection now replaces the window being
 collected and is no longer mixed with it, and DROPPED counts one for every window that ends
-while the estimator is busy. The tile is unchanged. The top's benches, coverage and mutants
-pass on this RTL (CI).
+while the estimator is busy. A GINV or CUBIC write that the estimator serves at the parked ring
+head during collection is now stored, where before a write to amplifier 5 or 21 accepted from
+about 20 to 5 cycles ahead of a window's strobe was answered with OKAY and lost. The tile is
+unchanged. The top's benches, coverage and mutants pass on this RTL (CI), the bench's
+`estwrite` run included.
 
-**The top with these changes is signed off.** Its layout of run top-s96-r21 gave
+**The top with these changes is not signed off.** `make signoff` from a fresh clone of commit
+`fe43ac0` signed off the tile (tile-s96-r22, `SIGNOFF PASS dbc_tile: 26 passed`) and stopped
+in the top's global-route stage. There the router's incremental route of a net that slew repair
+had just made stopped with GRT-0183 (heap underflow in its maze search), because the net has
+its pins on both sides of tile B0 within row 3 and can only go round the tile, outside the box
+that the incremental route keeps to. The router cannot be used again in that session. Slew
+repair at global route now leaves such nets alone, and channel B's scan inputs, which that repair
+used to buffer, get planned repeaters before the first route (commit `4a5eae3`). From that run's
+clock tree the stage then passes with setup +1.8 ps and hold +5.5 ps. `make signoff` has not been
+run again, so the top with this RTL has no layout and none of its routed checks has run. The
+attempts and their results are in `runs/top_write_mend.rst`, and the miss stands in
+`signoff/pending`.
+
+Run top-s96-r21 is the last routed top, of the RTL before the head-write change. It gave
 `SIGNOFF PASS hudson_dbc: 29 passed`, DRC and LVS among them, and passed every own check of the
-routed hierarchy, the plan's tile clock pins included (table above). The tile is the signed-off
-tile of release 1.0. `signoff/pending` is empty. `make handoff TOP_FLOW_VARIANT=r21` wrote and
-checked the 18 files of the hand-off set from this layout (`doc/handoff.rst`), and the release notes (`doc/release.rst`) list the
-changes.
-
-Run top-s96-r21 was not made by one uninterrupted `make signoff`. It continued run
-top-s96-r19's repaired database through the sizing, reroute and trim stages of commit
-`c1b040e` run one by one as the flow's recipe runs them, because a rebuild from global route
-takes about three hours. The reroute stage was started in its third session with the two
-scan-enable nets already listed on which the first two sessions of runs top-s96-r19 and
-top-s96-r20 stopped. A rebuild with `make signoff` from this commit runs the same stages from
-the top's synthesis and has not been run.
+routed hierarchy, the plan's tile clock pins included (table above), but it continued run
+top-s96-r19's repaired database through the sizing, reroute and trim stages one by one, and its
+reroute stage was started in its third session with the two scan-enable nets already listed on
+which the first two sessions stopped. `make handoff TOP_FLOW_VARIANT=r21` writes the hand-off
+set from it (`doc/handoff.rst`), and the release notes (`doc/release.rst`) list the changes.
 
 ## Tools
 
