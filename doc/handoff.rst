@@ -12,7 +12,7 @@ command and the own checks of the routed hierarchy. That run took the
 repaired database of run ``top-s96-r19`` through the flow's later stages one
 by one and was not made by one uninterrupted ``make signoff``, so the top is
 not signed off. Its RTL also lacks the estimator's head-write change of the
-main branch, whose top has no layout yet (`Release notes <release.rst>`_).
+main branch, whose top has no signed-off layout yet (`Release notes <release.rst>`_).
 This page gives what is delivered,
 the figures of those runs against the specification, what you must provide
 around the block and what was not run. The ports, the register map and the
@@ -204,8 +204,10 @@ What was not run or stays open
        the parked ring head. ``make signoff`` of that RTL stopped in the
        top's global-route stage with GRT-0183 (the router's incremental
        route of a net with pins on both sides of tile B0 within row 3). The
-       flow was changed so that the stage passes, but ``make signoff`` has
-       not been run again, so the delivered top does not have the change.
+       flow was changed so that the stage passes, and a run on from there
+       stopped in the sizing step on the routed database, which needs a
+       delay cell ahead of the tile trunk's root. ``make signoff`` has not
+       been run again, so the delivered top does not have the change.
    * - Reroute stage stops on pins without access
      - The reroute stage of the routed top stops with DRT-1231 on the
        scan-enable pins of ``u_aligner.smp_data[130]`` and

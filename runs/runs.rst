@@ -86,6 +86,8 @@ top-s96-r22      top    fe43ac0    global rt   --         --        --         -
 top-s96-r22e     top    --         global rt   -129.5     -139.7    +5.2       0         --     --           top_write_mend
 top-s96-r22x     top    --         global rt   -147.2     --        --         --        --     --           top_write_mend
 top-s96-r22s     top    4a5eae3    global rt   +1.8       0         +5.5       0         --     --           top_write_mend
+top-s96-r22s     top    4a5eae3    detail rt   --         --        --         0         0      --           top_write_mend
+top-s96-r22s     top    4a5eae3    repair      +29.7      --        -24.2      0         --     --           top_write_mend
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -6,7 +6,9 @@ snapshot collection (commit ``fe43ac0``). The head entry of each state ring has 
 own, which adds two clock gates and no flip-flop to the hub. The tile did not change.
 ``make signoff SIGNOFF_RECORD=--record`` was started from a fresh clone of that commit with an
 empty build folder (runs ``tile-s96-r22`` and ``top-s96-r22``). The tile was signed off. The top
-stopped in its global-route stage, and no layout of the top with this RTL has been made.
+stopped in its global-route stage. A run on from its clock tree with the mended flow routed the
+top and stopped in the sizing step on the routed database, so no complete layout of the top with
+this RTL has been made.
 
 
 Tile
@@ -98,6 +100,32 @@ rows 2 and 3::
 
 The nets that slew repair leaves alone keep the buffers that placement gave them, and the routed
 top's slew step sizes their drivers where extraction finds them over the limit.
+
+
+Preview of the later stages
+---------------------------
+
+The stages after global route were run on from that database with the flow of ``4a5eae3``, in
+the same folder, to find the next fault before a new ``make signoff``. Detailed routing took 38.6
+minutes at 12 threads and ended with no violation and no antenna violation. The repair on the
+routed database read::
+
+  route_eco_apply.tcl: routed setup 29.7 ps, hold -33.6 ps
+  route_eco_apply.tcl: flavor round 1, 113 cells swapped, setup 29.7 ps, hold -24.2 ps
+
+and the sizing step then stopped::
+
+  Error: route_eco_size.tcl, 109 route_eco_size.tcl: the trunk root is not fed from the clk_core port through delay cells
+
+The tree step of this placement put no delay cell ahead of the tile trunk's root::
+
+  clock_balance.tcl: tile clock pins at 222.2 ps mean, 38.8 ps spread
+
+against two in ``top-s96-r21`` (261.6 ps mean). Why the tree step added none here was not
+traced. The sizing step takes the delay cell's type and its
+delay step from the cells ahead of the root, so it needs at least one, and it must be given the
+tree step's delay cell and a measured step when there is none. That change has not been made,
+and the stages after it have not run for this RTL.
 
 
 What was not run

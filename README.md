@@ -99,8 +99,11 @@ its pins on both sides of tile B0 within row 3 and can only go round the tile, o
 that the incremental route keeps to. The router cannot be used again in that session. Slew
 repair at global route now leaves such nets alone, and channel B's scan inputs, which that repair
 used to buffer, get planned repeaters before the first route (commit `4a5eae3`). From that run's
-clock tree the stage then passes with setup +1.8 ps and hold +5.5 ps. `make signoff` has not been
-run again, so the top with this RTL has no layout and none of its routed checks has run. The
+clock tree the stage then passes with setup +1.8 ps and hold +5.5 ps, and detailed routing ends
+with no violation, but the sizing step on the routed database stops, because the tree step put
+no delay cell ahead of the tile trunk's root and the step needs one to find its delay cell.
+`make signoff` has not been run again, so the top with this RTL has no signed-off layout and none
+of its routed checks has run. The
 attempts and their results are in `runs/top_write_mend.rst`, and the miss stands in
 `signoff/pending`.
 
