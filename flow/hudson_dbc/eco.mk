@@ -22,5 +22,9 @@ export HUDSON_ECO_ROW_TOLERANCE_PS = 5
 export HUDSON_TRUNK_MAX_PIN_PS = 240
 export HUDSON_TRUNK_MAX_SPREAD_PS = 20
 
+# Delay cell for a trunk side fed on its own when none stands ahead of the root: the tree step's
+# trim cell (clock_balance.tcl)
+export HUDSON_TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+
 # Clock slew limit of the trunk's trim, sign-off's 60 ps at TT, judged at SS, which reads higher
 export HUDSON_TRUNK_MAX_SLEW_PS = 60

@@ -104,12 +104,35 @@ while {[llength [set driver [get_pins -quiet -of_objects $net -filter "direction
   lappend delay_cells [get_cells -of_objects $driver]
   set net [get_nets -of_objects [buffer_input [lindex $delay_cells end]]]
 }
-if {[get_full_name $net] ne [[[$block findBTerm clk_core] getNet] getName] || ![llength $delay_cells]} {
-  error "route_eco_size.tcl: the trunk root is not fed from the clk_core port through delay cells"
+if {[get_full_name $net] ne [[[$block findBTerm clk_core] getNet] getName]} {
+  error "route_eco_size.tcl: the trunk root is not fed from the clk_core port"
 }
 set port_net $net
-set port_arrival [get_property [buffer_input [lindex $delay_cells end]] arrival_max_rise]
-set delay_step [expr {([get_property [buffer_input $trunk_root] arrival_max_rise] - $port_arrival) / [llength $delay_cells]}]
+set root_inst [sta::sta_to_db_inst $trunk_root]
+lassign [$root_inst getLocation] root_x root_y
+set root_point [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+if {[llength $delay_cells]} {
+  set delay_master [get_property [lindex $delay_cells 0] ref_name]
+  set port_arrival [get_property [buffer_input [lindex $delay_cells end]] arrival_max_rise]
+  set delay_step [expr {([get_property [buffer_input $trunk_root] arrival_max_rise] - $port_arrival) / [llength $delay_cells]}]
+} else {
+
+  # Measure the tree step's delay cell ahead of the root and take it out again, since the tree
+  # step put none there on the twenty-second pass
+  set delay_master $::env(HUDSON_TRUNK_DELAY_CELL)
+  set root_pin [buffer_input $trunk_root]
+  set port_arrival [get_property $root_pin arrival_max_rise]
+  set probe [buffer_loads [list $root_pin] $delay_master $root_point clk_core_tile_probe]
+  set delay_step [expr {[get_property $root_pin arrival_max_rise] - $port_arrival}]
+  set probe_inst [sta::sta_to_db_inst $probe]
+  set probe_net [[$probe_inst findITerm Y] getNet]
+  set root_iterm [sta::sta_to_db_pin $root_pin]
+  $root_iterm disconnect
+  $root_iterm connect [sta::sta_to_db_net $port_net]
+  odb::dbInst_destroy $probe_inst
+  odb::dbNet_destroy $probe_net
+  puts [format "route_eco_size.tcl: no delay cell ahead of the root, %s measured at %.1f ps" $delay_master $delay_step]
+}
 
 # Group the tile clock pins by the trunk side above them, the root's loads
 set sides [dict create]
@@ -184,9 +207,6 @@ if {![llength $best]} {
   puts "route_eco_size.tcl: no count of delay cells keeps the tile pins within $max_pin ps and $max_spread ps, trunk left as it is"
   set best [lrepeat [dict size $sides] $present]
 }
-set root_inst [sta::sta_to_db_inst $trunk_root]
-lassign [$root_inst getLocation] root_x root_y
-set root_point [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
 set trunk_cells {}
 set trunk_nets {}
 foreach count $best head [dict keys $sides] {
@@ -203,7 +223,7 @@ foreach count $best head [dict keys $sides] {
   set feed [buffer_loads [list $head_pin] [get_property $trunk_root ref_name] $root_point clk_core_tile_root_$name]
   lappend trunk_cells $feed
   for {set index 1} {$index <= $count} {incr index} {
-    set feed [buffer_loads [list [buffer_input $feed]] [get_property [lindex $delay_cells 0] ref_name] $root_point \
+    set feed [buffer_loads [list [buffer_input $feed]] $delay_master $root_point \
       clk_core_tile_delay_${name}_$index]
     lappend trunk_cells $feed
   }
