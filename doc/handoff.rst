@@ -204,10 +204,10 @@ What was not run or stays open
        the parked ring head. ``make signoff`` of that RTL stopped in the
        top's global-route stage with GRT-0183 (the router's incremental
        route of a net with pins on both sides of tile B0 within row 3). The
-       flow was changed so that the stage passes, and a run on from there
-       stopped in the sizing step on the routed database, which needs a
-       delay cell ahead of the tile trunk's root. ``make signoff`` has not
-       been run again, so the delivered top does not have the change.
+       flow was changed so that the stage passes, and so that the sizing
+       step on the routed database works without a delay cell ahead of the
+       tile trunk's root. ``make signoff`` has not been run again, so the
+       delivered top does not have the change.
    * - Reroute stage stops on pins without access
      - The reroute stage of the routed top stops with DRT-1231 on the
        scan-enable pins of ``u_aligner.smp_data[130]`` and

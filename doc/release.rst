@@ -26,9 +26,9 @@ The top with these changes is not signed off. ``make signoff`` from a fresh clon
 fault of the router's incremental route on a net that slew repair left with its pins on both
 sides of tile B0 within row 3. Slew repair at global route now leaves nets across a tile alone
 and channel B's scan inputs get planned repeaters, with which the stage passes from that run's
-clock tree. Run on from there, detailed routing ended with no violation and the sizing step on
-the routed database stopped, because the tree step had put no delay cell ahead of the tile
-trunk's root. ``make signoff`` has not been run again, and the top of the current RTL has no
+clock tree. Run on from there, detailed routing ended with no violation, and once the sizing
+step on the routed database could balance the tile trunk without a delay cell ahead of its root,
+the reroute ended clean too. ``make signoff`` has not been run again, and the top of the current RTL has no
 signed-off layout.
 
 The last routed top is that of run ``top-s96-r21``, whose RTL has the first two changes and

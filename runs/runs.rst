@@ -88,6 +88,7 @@ top-s96-r22x     top    --         global rt   -147.2     --        --         -
 top-s96-r22s     top    4a5eae3    global rt   +1.8       0         +5.5       0         --     --           top_write_mend
 top-s96-r22s     top    4a5eae3    detail rt   --         --        --         0         0      --           top_write_mend
 top-s96-r22s     top    4a5eae3    repair      +29.7      --        -24.2      0         --     --           top_write_mend
+top-s96-r22s     top    c0e46fb    final       +29.7      0         -24.4      0         0      8,026.8      top_write_mend
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -122,17 +122,41 @@ The tree step of this placement put no delay cell ahead of the tile trunk's root
   clock_balance.tcl: tile clock pins at 222.2 ps mean, 38.8 ps spread
 
 against two in ``top-s96-r21`` (261.6 ps mean). Why the tree step added none here was not
-traced. The sizing step takes the delay cell's type and its
-delay step from the cells ahead of the root, so it needs at least one, and it must be given the
-tree step's delay cell and a measured step when there is none. That change has not been made,
-and the stages after it have not run for this RTL.
+traced. The sizing step took the delay cell's type and its delay step from the cells ahead of
+the root, so it needed at least one. It now measures the tree step's trim cell ahead of the root
+and takes it out again when there is none (``c0e46fb``). Run again from the repaired database::
+
+  route_eco_size.tcl: no delay cell ahead of the root, BUFx4f_ASAP7_75t_L measured at 19.0 ps
+  route_eco_size.tcl: tile pin target 211.8 ps, delay step 19.0 ps, 0 delay cells ahead of the root
+  route_eco_size.tcl: side clk_core_tiles_east_repeater_19084, 8 tile pins at 194.6 to 197.6 ps
+  route_eco_size.tcl: side clk_core_tiles_west_repeater_19086, 8 tile pins at 217.0 to 222.7 ps
+  route_eco_size.tcl: side clk_core_tiles_east_repeater_19084 fed from the clock port through a root and 1 delay cells of its own
+
+The reroute stage then ended in its first session with no violation and no antenna violation,
+without the DRT-1231 stop of the earlier runs::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  route_clean.tcl: round 2, 0 violations on 0 signal nets in 5_route_clean_drc_1.rpt
+
+The slew stage and the final report followed. The final report of this layout misses hold and
+slew, so the changes above are not yet enough for sign-off::
+
+  finish__timing__setup__ws 29.702
+  finish__timing__hold__ws -24.4426          (9 endpoints)
+  finish__timing__drv__max_slew 13           (worst 0.428 of the limit over)
+  route_drv.tcl: 13 pins over their slew limit after the swaps
+
+The 13 slew misses are on placement buffers into the aligner's sample row (``place7843`` into
+``u_aligner.smp_data[79]``, alike for bits 69, 76 and 89, and ``place8009``), which the slew
+stage can only swap by flavor. The hold misses were not read further in this session. The
+sign-off command and the own checks were not run on this layout.
 
 
 What was not run
 ----------------
 
-``make signoff`` has not been run from a clean checkout with the global-route change of
-``4a5eae3``, so the top with the head-write mend has no signed-off layout, and none of its routed
+``make signoff`` has not been run from a clean checkout with the changes of ``4a5eae3`` and
+``c0e46fb``, so the top with the head-write mend has no signed-off layout, and none of its routed
 checks has run in such a run. The global-route stage above ran from the clock tree database of
 ``top-s96-r22``, whose synthesis, placement and tree are those that the current flow gives for this
 RTL. The top's benches, coverage and mutants on this RTL passed in the sign-off command (``estwrite``

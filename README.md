@@ -100,9 +100,11 @@ that the incremental route keeps to. The router cannot be used again in that ses
 repair at global route now leaves such nets alone, and channel B's scan inputs, which that repair
 used to buffer, get planned repeaters before the first route (commit `4a5eae3`). From that run's
 clock tree the stage then passes with setup +1.8 ps and hold +5.5 ps, and detailed routing ends
-with no violation, but the sizing step on the routed database stops, because the tree step put
-no delay cell ahead of the tile trunk's root and the step needs one to find its delay cell.
-`make signoff` has not been run again, so the top with this RTL has no signed-off layout and none
+with no violation. The sizing step on the routed database, which stopped because the tree step
+had put no delay cell ahead of the tile trunk's root, now measures one itself (commit
+`c0e46fb`), and the reroute stage after it ends clean in one session. The final report of that
+layout still misses hold by 24.4 ps on 9 endpoints and slew on 13 inputs of the sample row. These
+stages ran on from the stopped run's database, not from a clean checkout. `make signoff` has not been run again, so the top with this RTL has no signed-off layout and none
 of its routed checks has run. The
 attempts and their results are in `runs/top_write_mend.rst`, and the miss stands in
 `signoff/pending`.
