@@ -44,7 +44,8 @@ TOP_ROUTE_INPUTS = flow/hudson_dbc/route.mk flow/hudson_dbc/grt_rules.tcl flow/h
   flow/hudson_dbc/grt_balance.tcl flow/hudson_dbc/grt_hold.tcl
 TOP_ECO_INPUTS = flow/hudson_dbc/eco.mk flow/hudson_dbc/route_eco.tcl flow/hudson_dbc/route_eco_apply.tcl \
   flow/hudson_dbc/route_eco_size.tcl flow/hudson_dbc/slew_common.tcl flow/hudson_dbc/route_clean.tcl \
-  flow/hudson_dbc/final_rc.tcl flow/hudson_dbc/final_report.tcl
+  flow/hudson_dbc/final_rc.tcl flow/hudson_dbc/final_report.tcl flow/hudson_dbc/route_eco_patch.tcl \
+  flow/hudson_dbc/clock_common.tcl
 TOP_DRV_INPUTS = flow/hudson_dbc/route_drv.tcl flow/hudson_dbc/slew_common.tcl flow/hudson_dbc/clock_common.tcl \
   flow/hudson_dbc/route_eco.tcl flow/hudson_dbc/final_rc.tcl flow/hudson_dbc/eco.mk
 

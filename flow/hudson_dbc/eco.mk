@@ -28,3 +28,14 @@ export HUDSON_TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 
 # Clock slew limit of the trunk's trim, sign-off's 60 ps at TT, judged at SS, which reads higher
 export HUDSON_TRUNK_MAX_SLEW_PS = 60
+
+# Share of the slew limit above which the sizing step takes a net. Pins within a twentieth under
+# the limit on the repair step's extraction went over it after the reroute.
+export HUDSON_ECO_SLEW_SHARE = 0.95
+
+# Delay cells go in front of endpoints under this hold slack in the sizing step, where the endpoint
+# has HUDSON_ECO_HOLD_ROOM_PS of setup slack, and are taken out again where the setup slack then
+# reads under HUDSON_ECO_PATCH_SETUP_PS. The patched net is timed without its extracted wire until
+# the reroute stage extracts it again, so both keep a margin over the final report.
+export HUDSON_ECO_PATCH_HOLD_PS = 10
+export HUDSON_ECO_PATCH_SETUP_PS = 15

@@ -12,6 +12,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 source $::env(HUDSON_FLOW)/slew_common.tcl
 source $::env(HUDSON_FLOW)/clock_common.tcl
+source $::env(HUDSON_FLOW)/route_eco_patch.tcl
 set block [ord::get_db_block]
 
 # Return the stronger cells of the same family and flavor as a cell (BUFx3 to BUFx4, BUFx4f and on),
@@ -45,11 +46,17 @@ proc stronger_cells {lib_cell} {
 # are a tenth under the limit. Global routing repairs to four fifths of the limit, and a 153 um
 # sample wire from tile A0 to the sample row that it put within that read 330.9 ps extracted
 # against 320 ps (eighteenth pass), beyond what the slew stage's flavor swap can mend.
+#
+# Pins within a twentieth under the limit are taken too: the reroute and the slew stage's new
+# extraction moved such pins over it, and on the twenty-second pass the final report read 13 pins
+# over the limit into the aligner's sample row, which the slew stage could only swap by flavor.
 set hold_margin $::env(HUDSON_ECO_HOLD_MARGIN_PS)
 set limit_ps 320.0
 set sized {}
+set unmended {}
+set_max_transition [expr {$::env(HUDSON_ECO_SLEW_SHARE) * $limit_ps}] [current_design]
 set violators [slew_violators]
-puts "route_eco_size.tcl: [llength $violators] pins over their slew limit"
+puts "route_eco_size.tcl: [llength $violators] pins over [expr {$::env(HUDSON_ECO_SLEW_SHARE) * 100}]% of their slew limit"
 foreach name $violators {
   set driver [slew_driver $name]
   if {![llength $driver]} {
@@ -78,13 +85,19 @@ foreach name $violators {
   }
   if {$chosen eq ""} {
     replace_cell $cell [lindex [get_lib_cells */$master] 0]
-    puts "route_eco_size.tcl: $name driven by [$inst getName] ($master), no stronger cell mends it, left alone"
+    puts "route_eco_size.tcl: $name driven by [$inst getName] ($master), no stronger cell mends it"
+    lappend unmended [get_full_name $driver]
     continue
   }
   puts [format "route_eco_size.tcl: %s driven by %s, %s to %s, slew %.1f ps, hold %.1f ps" \
     $name [$inst getName] $master $chosen $worst $hold]
   lappend sized [list [$inst getName] $inst]
 }
+
+# Split the nets that no stronger driver mends, nor one that keeps its hold slack, by a repeater
+# midway along them
+set repeaters [eco_split_nets [lmap name [lsort -unique $unmended] {sta::find_pin $name}] \
+  [expr {$::env(HUDSON_ECO_SLEW_SHARE) * $limit_ps}] eco_slew_repeater]
 
 # Find the tile trunk's root, the delay cells ahead of it and the clock port's net
 set roots {}
@@ -231,9 +244,20 @@ foreach count $best head [dict keys $sides] {
   puts "route_eco_size.tcl: side $head fed from the clock port through a root and $count delay cells of its own"
 }
 
+# Put delay cells in front of the endpoints still under the hold margin, after the trunk's balance
+# has set the tile clock pins. The flavor swaps of the repair step leave such endpoints: on the
+# twenty-second pass the final report read -24.4 ps of hold on 9 endpoints, which the swaps had
+# brought only from -33.6 ps to -24.2 ps.
+set hold_cells [eco_patch_hold $::env(HUDSON_ECO_PATCH_HOLD_PS) $::env(HUDSON_ECO_HOLD_ROOM_PS) \
+  $::env(HUDSON_ECO_PATCH_SETUP_PS) $::env(HOLD_BUF_CELL) eco_hold_delay]
+puts [format "route_eco_size.tcl: %d repeaters, %d delay cells, estimated setup %.1f ps, hold %.1f ps" \
+  [llength $repeaters] [llength $hold_cells] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # Legalize the sized and the new cells alone: fillers out, every other cell locked, fillers back in
 set nets [lsort -unique $trunk_nets]
-set changed [concat [lmap entry $sized {lindex $entry 1}] [lmap cell $trunk_cells {sta::sta_to_db_inst $cell}]]
+set new_cells [concat $trunk_cells $repeaters $hold_cells]
+set changed [concat [lmap entry $sized {lindex $entry 1}] [lmap cell $new_cells {sta::sta_to_db_inst $cell}]]
 if {[llength $changed]} {
   remove_fillers
   set locked {}
@@ -261,16 +285,16 @@ if {[llength $changed]} {
   }
 }
 
-# Give every net new guides when the trunk has new nets. The reroute stage routes a net along its
+# Give every net new guides when this step made new nets. The reroute stage routes a net along its
 # guides from global routing, and a net made here has none, so the reroute left it unrouted. The
 # layers are set as the global-route stage sets them, and detailed routing gets M7 back on top.
-if {[llength $trunk_cells]} {
+if {[llength $new_cells]} {
   source $::env(FASTROUTE_TCL)
   set_routing_layers -signal M2-M8
   set_global_routing_layer_adjustment M8 1.0
   global_route -congestion_iterations 30 -resistance_aware
   set_routing_layers -signal M2-M7
-  foreach cell $trunk_cells {
+  foreach cell $new_cells {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
     if {![llength [$net getGuides]]} {
       error "route_eco_size.tcl: global routing gave [$net getName] no guides"
@@ -284,5 +308,5 @@ foreach name $nets {
   puts $handle $name
 }
 close $handle
-puts "route_eco_size.tcl: [llength $sized] drivers sized, [llength $trunk_cells] trunk cells added, [llength $nets] nets to reroute"
+puts "route_eco_size.tcl: [llength $sized] drivers sized, [llength $trunk_cells] trunk cells, [llength $repeaters] repeaters and [llength $hold_cells] delay cells added, [llength $nets] nets to reroute"
 orfs_write_db $::env(RESULTS_DIR)/$::env(HUDSON_SIZE_OUTPUT)
