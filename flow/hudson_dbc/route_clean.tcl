@@ -29,8 +29,9 @@ proc violation_nets {report} {
     if {$net eq "NULL"} {
       error "route_clean.tcl: net $name of $report is not in the database"
     }
+    # Leave the supply nets as they are and reroute the signal nets that break a rule with them
     if {[$net getSigType] in {POWER GROUND}} {
-      error "route_clean.tcl: violation on supply net $name, which this step does not reroute"
+      continue
     }
     lappend nets $net
   }

@@ -285,22 +285,30 @@ if {[llength $changed]} {
   }
 }
 
-# Give every net new guides when this step made new nets. The reroute stage routes a net along its
-# guides from global routing, and a net made here has none, so the reroute left it unrouted. The
-# layers are set as the global-route stage sets them, and detailed routing gets M7 back on top.
-if {[llength $new_cells]} {
+# Route the changed nets globally again, from their new pins. The reroute stage routes a net along
+# its guides, and a net made here has none. The global router keeps the old guides of any net that
+# still has wires, so those of the changed nets are taken away first: on the twenty-third pass a net
+# split by a repeater north of tile B3 kept the guides to its old load east of the tile, and the
+# reroute ran it across the tile on M6 (47 shorts). The layers are set as the global-route stage
+# sets them, and detailed routing gets M7 back on top.
+if {[llength $changed]} {
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   source $::env(FASTROUTE_TCL)
   set_routing_layers -signal M2-M8
   set_global_routing_layer_adjustment M8 1.0
   global_route -congestion_iterations 30 -resistance_aware
   set_routing_layers -signal M2-M7
-  foreach cell $new_cells {
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
-    if {![llength [$net getGuides]]} {
-      error "route_eco_size.tcl: global routing gave [$net getName] no guides"
+  foreach name $nets {
+    if {![llength [[$block findNet $name] getGuides]]} {
+      error "route_eco_size.tcl: global routing gave $name no guides"
     }
-    puts "route_eco_size.tcl: [$net getName] has [llength [$net getGuides]] guides"
   }
+  puts "route_eco_size.tcl: [llength $nets] changed nets routed globally again"
 }
 
 set handle [open $::env(HUDSON_SIZE_NETS) w]
