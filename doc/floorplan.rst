@@ -443,8 +443,10 @@ for hold under 5 ps of slack where setup keeps 40 ps, and so keeps every
 wire.
 
 A second step on the same wires changes cells. It sizes up the driver of
-any net over its slew limit that a flavor swap cannot mend, and it
-balances the two sides of the tile trunk. Global routing takes one
+any net within 5% of its slew limit, and where no stronger driver brings
+the net a tenth under the limit without taking its hold slack under 5 ps,
+it splits the net by a ``BUFx6f`` repeater midway between the driver and
+the far loads. It balances the two sides of the tile trunk. Global routing takes one
 resistance and one capacitance for each layer, while extraction sees each
 wire's neighbours, so one side's spans can read tens of picoseconds later
 than the other's. Each side can be fed from the ``clk_core`` pin through a
@@ -453,7 +455,11 @@ count of delay cells on each side that brings the mean of the 16 tile
 clock pins nearest the target (the mean of the hub's registers less the
 tile's insertion), with every pin within 240 ps and all within 20 ps of
 each other. The 240 ps leave 5 ps of the plan's 245 ps for the tile's own
-wire from its pin to its first buffer. The sized and new cells are
+wire from its pin to its first buffer. Last, the step puts the platform's
+hold cell in front of every endpoint still under 10 ps of hold whose setup
+slack has 40 ps of room, and takes a cell out again where the setup slack
+then reads under 15 ps. The changed nets are timed without their extracted
+wires in this step, and the margins allow for the change that the reroute brings. The sized and new cells are
 legalized alone, with every other cell locked, and the nets get new
 guides from a global route of the whole design, because the reroute stage
 routes a net only along its guides. The reroute stage then routes the nets

@@ -5,14 +5,16 @@ Hand-off report
 Hudson-DBC is handed to chip integration as one hard block, the L-shaped
 top ``hudson_dbc`` with 16 copies of the lane tile ``dbc_tile`` inside it.
 The tile is that of release 1.0 (run ``tile-s96-r15``, signed off again as
-``tile-s96-r16`` and ``tile-s96-r22``). The top is the layout of run
+``tile-s96-r16``, ``tile-s96-r22`` and ``tile-s96-r23``). The top is the layout of run
 ``top-s96-r21``, with the hub's register port reset and snapshot collection
 changes of the `Release notes <release.rst>`_, which passed the sign-off
 command and the own checks of the routed hierarchy. That run took the
 repaired database of run ``top-s96-r19`` through the flow's later stages one
 by one and was not made by one uninterrupted ``make signoff``, so the top is
 not signed off. Its RTL also lacks the estimator's head-write change of the
-main branch, whose top has no signed-off layout yet (`Release notes <release.rst>`_).
+main branch, so the delivered top loses a GINV or CUBIC write to amplifier 5
+or 21 that it accepts shortly before a window's strobe. The top with that
+change is not signed off (`Release notes <release.rst>`_).
 This page gives what is delivered,
 the figures of those runs against the specification, what you must provide
 around the block and what was not run. The ports, the register map and the
@@ -201,19 +203,22 @@ What was not run or stays open
        sessions listed. It is not signed off.
    * - Estimator head-write change
      - The main branch's estimator stores a GINV or CUBIC write served at
-       the parked ring head. ``make signoff`` of that RTL stopped in the
-       top's global-route stage with GRT-0183 (the router's incremental
-       route of a net with pins on both sides of tile B0 within row 3). The
-       flow was changed so that the stage passes, and so that the sizing
-       step on the routed database works without a delay cell ahead of the
-       tile trunk's root. ``make signoff`` has not been run again, so the
-       delivered top does not have the change.
+       the parked ring head. ``make signoff`` of that RTL (run
+       ``top-s96-r23``) stopped in the top's reroute stage with 37 routing
+       violations on two nets that the routed sizing step had split and
+       left with their old guides. With the fix of ``a21cd7d``, a run on
+       from the same folder passed every check except the comparison with
+       the recorded figures, but it is put together from two runs and is
+       not signed off. The delivered top does not have the change.
    * - Reroute stage stops on pins without access
-     - The reroute stage of the routed top stops with DRT-1231 on the
-       scan-enable pins of ``u_aligner.smp_data[130]`` and
-       ``u_estimator.g_channel[0].u_channel.sram_wdata[53]`` in every run so
-       far, and starts again in a new session with their nets added, which
-       costs about 12 minutes a session. The cause inside the router was
+     - The reroute stage of the routed top stops with DRT-1231 on a scan
+       pin in every run so far (the scan-enable pins of
+       ``u_aligner.smp_data[130]`` and
+       ``u_estimator.g_channel[0].u_channel.sram_wdata[53]`` in
+       ``top-s96-r21``, the scan input of
+       ``u_estimator.g_channel[0].u_channel.prefetch_ginv[11]`` in
+       ``top-s96-r23``), and starts again in a new session with the pin's
+       net added, which costs 12 to 20 minutes a session. The cause inside the router was
        not found.
    * - Slew stage of the routed top
      - It cannot repair an output port of the top, because the timer gives

@@ -21,18 +21,19 @@ main branch.
   accepted from about 20 to 5 ``clk_core`` cycles before a window's strobe completed with
   OKAY and had no effect, so the tiles received tables computed from the old state.
 
-The top with these changes is not signed off. ``make signoff`` from a fresh clone of commit
-``fe43ac0`` signed off the tile and stopped in the top's global-route stage with GRT-0183, a
-fault of the router's incremental route on a net that slew repair left with its pins on both
-sides of tile B0 within row 3. Slew repair at global route now leaves nets across a tile alone
-and channel B's scan inputs get planned repeaters, with which the stage passes from that run's
-clock tree. Run on from there, detailed routing ended with no violation, and once the sizing
-step on the routed database could balance the tile trunk without a delay cell ahead of its root,
-the reroute ended clean too. ``make signoff`` has not been run again, and the top of the current RTL has no
-signed-off layout.
+The top with these changes is not signed off, and the delivered layout of the top, that of run
+``top-s96-r21`` below, still loses such writes. ``make signoff`` from a fresh clone of commit
+``8a18246`` (run ``top-s96-r23``) signed off the tile and stopped in the top's reroute stage with
+37 routing violations: the routed sizing step had split two nets by repeaters, and its global
+route kept the nets' old guides, so the reroute ran them across tile B3 on M6. Commit ``a21cd7d``
+gives every changed net new guides. Run on with it from the same build folder, the top met
+timing at its final report (setup +28.1 ps, hold +5.2 ps, no pin over the slew limit) and passed
+every check of the sign-off command except the comparison with the recorded figures, and every
+own check of the routed hierarchy. That layout is put together from two runs and is not signed
+off. The top of the current RTL is signed off only by one uninterrupted ``make signoff``.
 
-The last routed top is that of run ``top-s96-r21``, whose RTL has the first two changes and
-not the third. It gave SIGNOFF PASS on the tile's views of release 1.0, and every own check of
+The delivered top is that of run ``top-s96-r21``, of commit ``c1b040e``, whose RTL has the
+first two changes and not the third. It gave SIGNOFF PASS on the tile's views of release 1.0, and every own check of
 the routed hierarchy passed:
 
 .. code-block:: text
@@ -47,6 +48,10 @@ tile trunk can be fed from the clock pin through a root buffer and delay cells o
 its buffers are trimmed by flavor after the reroute. The routed top's drivers of nets over the
 slew limit are sized up, and slow clock loads are split off at global route from 58 ps. The top
 clock check now also judges the plan's 20 ps between tile clock pins.
+
+Since that run, slew repair at global route leaves nets across a tile alone, channel B's scan
+inputs get planned repeaters, and the sizing step on the routed database also splits long nets
+by repeaters and puts hold cells in front of endpoints under 10 ps of hold.
 
 ``make handoff TOP_FLOW_VARIANT=r21`` writes the hand-off set from that layout. `Hand-off
 report <handoff.rst>`_ gives its figures. The release 1.0 section below is unchanged.

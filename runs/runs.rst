@@ -89,6 +89,12 @@ top-s96-r22s     top    4a5eae3    global rt   +1.8       0         +5.5       0
 top-s96-r22s     top    4a5eae3    detail rt   --         --        --         0         0      --           top_write_mend
 top-s96-r22s     top    4a5eae3    repair      +29.7      --        -24.2      0         --     --           top_write_mend
 top-s96-r22s     top    c0e46fb    final       +29.7      0         -24.4      0         0      8,026.8      top_write_mend
+tile-s96-r23     tile   8a18246    sign-off    +7.7       0         +5.7       0         0      3,839.7      top_record_r23
+top-s96-r23      top    8a18246    global rt   +1.8       0         +5.5       0         --     --           top_record_r23
+top-s96-r23      top    8a18246    detail rt   --         --        --         0         0      --           top_record_r23
+top-s96-r23      top    8a18246    repair      +27.3      --        -24.3      0         --     --           top_record_r23
+top-s96-r23      top    8a18246    reroute     --         --        --         0         37     --           top_record_r23
+top-s96-r23s     top    a21cd7d    final       +28.1      0         +5.2       0         0      8,054.7      top_record_r23
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -19,7 +19,7 @@ that of the main branch before the estimator's head-write change.*
 ## Targets and results
 
 The tile's figures come from run tile-s96-r15 (`runs/record.rst`), whose tile is unchanged
-and was signed off again as tile-s96-r16 and tile-s96-r22. The top's figures come from run
+and was signed off again as tile-s96-r16, tile-s96-r22 and tile-s96-r23. The top's figures come from run
 top-s96-r21 (`runs/top_mend_route.rst`), the layout of the hub's RTL before the estimator's
 head-write change. It took run top-s96-r19's repaired database through the trunk balance,
 reroute and trim of commit `c1b040e`, stage by stage, and passed the sign-off command and the
@@ -91,31 +91,23 @@ about 20 to 5 cycles ahead of a window's strobe was answered with OKAY and lost.
 unchanged. The top's benches, coverage and mutants pass on this RTL (CI), the bench's
 `estwrite` run included.
 
-**The top with these changes is not signed off.** `make signoff` from a fresh clone of commit
-`fe43ac0` signed off the tile (tile-s96-r22, `SIGNOFF PASS dbc_tile: 26 passed`) and stopped
-in the top's global-route stage. There the router's incremental route of a net that slew repair
-had just made stopped with GRT-0183 (heap underflow in its maze search), because the net has
-its pins on both sides of tile B0 within row 3 and can only go round the tile, outside the box
-that the incremental route keeps to. The router cannot be used again in that session. Slew
-repair at global route now leaves such nets alone, and channel B's scan inputs, which that repair
-used to buffer, get planned repeaters before the first route (commit `4a5eae3`). From that run's
-clock tree the stage then passes with setup +1.8 ps and hold +5.5 ps, and detailed routing ends
-with no violation. The sizing step on the routed database, which stopped because the tree step
-had put no delay cell ahead of the tile trunk's root, now measures one itself (commit
-`c0e46fb`), and the reroute stage after it ends clean in one session. The final report of that
-layout still misses hold by 24.4 ps on 9 endpoints and slew on 13 inputs of the sample row. These
-stages ran on from the stopped run's database, not from a clean checkout. `make signoff` has not been run again, so the top with this RTL has no signed-off layout and none
-of its routed checks has run. The
-attempts and their results are in `runs/top_write_mend.rst`, and the miss stands in
-`signoff/pending`.
+**The top with these changes is not signed off, and the delivered layout of the top still
+loses such writes.** The delivered top is the layout of run top-s96-r21, of commit `c1b040e`
+(RTL before the head-write change). It gave `SIGNOFF PASS hudson_dbc: 29 passed`, DRC and LVS among them, and passed every
+own check of the routed hierarchy (table above), but it continued run top-s96-r19's repaired
+database through the sizing, reroute and trim stages one by one, so it is not signed off either.
+`make handoff TOP_FLOW_VARIANT=r21` writes the hand-off set from it (`doc/handoff.rst`).
 
-Run top-s96-r21 is the last routed top, of the RTL before the head-write change. It gave
-`SIGNOFF PASS hudson_dbc: 29 passed`, DRC and LVS among them, and passed every own check of the
-routed hierarchy, the plan's tile clock pins included (table above), but it continued run
-top-s96-r19's repaired database through the sizing, reroute and trim stages one by one, and its
-reroute stage was started in its third session with the two scan-enable nets already listed on
-which the first two sessions stopped. `make handoff TOP_FLOW_VARIANT=r21` writes the hand-off
-set from it (`doc/handoff.rst`), and the release notes (`doc/release.rst`) list the changes.
+`make signoff` from a fresh clone of commit `8a18246` (run top-s96-r23) signed off the tile
+again and stopped in the top's reroute stage with 37 routing violations. Commit `a21cd7d`
+mends the cause. Run on with it from the same build folder (top-s96-r23s, not a clean run),
+the top met timing at its final report (setup +28.1 ps at SS, hold +5.2 ps at FF, no pin over
+the slew limit) and passed every check of the sign-off command except `record`, which compares
+the figures with those recorded from r21, and every own check. That layout, of commit
+`a21cd7d` on r23's routed database of `8a18246`, is the last finished layout of the top. It is
+put together from two runs, so it is not signed off and not handed off. The run record is
+`runs/top_record_r23.rst`, and the miss stands in `signoff/pending` until one uninterrupted
+`make signoff` of the main branch gives SIGNOFF PASS at both levels.
 
 ## Tools
 
