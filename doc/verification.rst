@@ -324,6 +324,47 @@ had survived). The four top survivors left cannot reach a port:
 - ``dbc_table`` line 20 in tile A1 is entry 87 of amplifier 2's table, one
   of the unread entries described below.
 
+Three hand-made faults in the register path passed every bench before the
+top's ``regmap`` and ``reset`` runs gained the checks in the table below.
+Each fault was applied alone to a copy of the RTL, and the run named
+ended in BENCH FAIL with the message given. The unmodified RTL passes all
+five top runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Fault
+     - New check
+     - Message on the fault
+   * - ``dbc_core_regs``: WINDOW stored only for values of 24 (``merged[4:1]``
+       compared with 12)
+     - ``regmap`` writes WINDOW with every value from 13 to 24 and reads
+       each back
+     - ``WINDOW 13 read back: read 0024 gave 0000000c, expected 0000000d``
+   * - ``dbc_axi_regs``: the read's turn cleared in every state but the
+       read's acceptance, so waiting writes always go first
+     - ``regmap`` presents a write and a read together, then a second write
+       after the first response, and expects the order write, read, write
+       and the first write's value in the read
+     - ``handshakes in the order write 13, write 14, read, expected write
+       13, read, write 14``
+   * - ``dbc_core_regs``: the acknowledge to the register port kept through
+       a core reset
+     - ``reset`` times a core-side read of WINDOW, resets the core so that
+       the reset acts one edge before, at and one edge after the edge that
+       raises ``s_axi_rvalid``, and reads WINDOW (12) once the core is ready
+     - ``WINDOW after the core reset at rvalid edge 0: read 0024 gave
+       0000000d, expected 0000000c``
+
+These checks have known limits. The core-reset check assumes that the core
+side's acknowledge is high within one edge of the edge that raises
+``s_axi_rvalid``, so a later stage between them could hide that fault again.
+The three extra core resets come after the case's records, so the sample
+stream around them is not compared with the model. Nothing checks that the
+window length follows a new WINDOW value, which would need a case with a
+window of 2^13 samples or more.
+
 The tile's four surviving mutants are the write enables of entries 3, 9, 87
 and 93 of amplifier 2's table. The model shows that no 5-bit stage-3 code
 reads any of the four (they are among the 38 unread entries of finding S7

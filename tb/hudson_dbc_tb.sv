@@ -1112,6 +1112,125 @@ module hudson_dbc_tb;
     expect_read(ADDR_REALIGN, 32'(expected_realign), 32'hFFFF, OKAY, "REALIGN after the late writes");
   endtask
 
+  // A read that waits through two writes to WINDOW. The read and the first write are presented together after
+  // a read was served, so the write goes first. The second write comes right after the first one's response,
+  // while the read still waits, and must go after the read, since a write was served last.
+  task automatic read_between_writes();
+    logic [31:0] values [2];
+    logic [1:0] write_response [2];
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    string order;
+    string expected_order;
+    bit aw_now;
+    bit w_now;
+    bit ar_now;
+    bit b_now;
+    bit r_now;
+    bit aw_done;
+    bit w_done;
+    bit read_answered;
+    int writes_taken;
+    int writes_answered;
+    int waited;
+
+    values[0] = 32'd13;
+    values[1] = 32'd14;
+    write_response[0] = 2'b11;
+    write_response[1] = 2'b11;
+    read_data = '0;
+    read_response = 2'b11;
+    expect_read(ADDR_WINDOW, WINDOW_RESET, 32'hFFFF_FFFF, OKAY, "WINDOW before the read between writes");
+
+    // Present the first write and the read together
+    reg_drive_point();
+    s_axi_awaddr = ADDR_WINDOW;
+    s_axi_wdata = values[0];
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_araddr = ADDR_WINDOW;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    order = "";
+    aw_done = 0;
+    w_done = 0;
+    read_answered = 0;
+    writes_taken = 0;
+    writes_answered = 0;
+    waited = 0;
+
+    // Note each handshake, and present the second write after the first response
+    while (writes_answered < 2 || !read_answered) begin
+      reg_late();
+      aw_now = s_axi_awvalid && s_axi_awready;
+      w_now = s_axi_wvalid && s_axi_wready;
+      ar_now = s_axi_arvalid && s_axi_arready;
+      b_now = s_axi_bvalid && s_axi_bready;
+      r_now = s_axi_rvalid && s_axi_rready;
+      if (b_now && writes_answered < 2)
+        write_response[writes_answered] = s_axi_bresp;
+      if (r_now) begin
+        read_data = s_axi_rdata;
+        read_response = s_axi_rresp;
+      end
+      reg_drive_point();
+      if (aw_now)
+        s_axi_awvalid = 1'b0;
+      if (w_now)
+        s_axi_wvalid = 1'b0;
+      aw_done |= aw_now;
+      w_done |= w_now;
+      if (aw_done && w_done && writes_taken < 2) begin
+        order = {order, order == "" ? "" : ", ", $sformatf("write %0d", values[writes_taken])};
+        writes_taken++;
+        aw_done = 0;
+        w_done = 0;
+      end
+      if (ar_now) begin
+        s_axi_arvalid = 1'b0;
+        order = {order, order == "" ? "" : ", ", "read"};
+      end
+      if (r_now) begin
+        s_axi_rready = 1'b0;
+        read_answered = 1;
+      end
+      if (b_now) begin
+        writes_answered++;
+        if (writes_answered == 1) begin
+          s_axi_wdata = values[1];
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+        end
+        else
+          s_axi_bready = 1'b0;
+      end
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("read between writes: %0d writes answered, read answered %b after %0d cycles (handshakes %s)", writes_answered, read_answered,
+                       AXI_TIMEOUT, order));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        return;
+      end
+    end
+    $display("top bench: read between writes, handshakes in the order %s, the read gave %h in record %0d", order, read_data, record);
+
+    // Compare the order, the responses and the data
+    expected_order = $sformatf("write %0d, read, write %0d", values[0], values[1]);
+    if (order != expected_order)
+      fail($sformatf("read between writes: handshakes in the order %s, expected %s", order, expected_order));
+    if (write_response[0] !== OKAY || write_response[1] !== OKAY)
+      fail($sformatf("read between writes: the writes answered %b and %b", write_response[0], write_response[1]));
+    if (read_response !== OKAY || read_data !== values[0])
+      fail($sformatf("read between writes: WINDOW read answered %b with %h, expected %h from the first write", read_response, read_data, values[0]));
+    expect_read(ADDR_WINDOW, values[1], 32'hFFFF_FFFF, OKAY, "WINDOW after the read between writes");
+    expect_write(ADDR_WINDOW, WINDOW_RESET, OKAY, "WINDOW restore after the read between writes");
+  endtask
+
   // Test: register map, reset values, access rules and channel orderings
   task automatic test_regmap();
     logic [31:0] data;
@@ -1182,6 +1301,19 @@ module hudson_dbc_tb;
     expect_write(ADDR_WINDOW, 32'd25, SLVERR, "WINDOW above 24");
     expect_write(ADDR_WINDOW, 32'd12, OKAY, "WINDOW rewritten with its value");
     expect_read(ADDR_WINDOW, 32'd12, 32'hFFFF_FFFF, OKAY, "WINDOW after refused writes");
+
+    // Write every WINDOW value in range and read it back
+    for (int value = 13; value <= 24; value++) begin
+      expect_write(ADDR_WINDOW, 32'(value), OKAY, $sformatf("WINDOW %0d", value));
+      expect_read(ADDR_WINDOW, 32'(value), 32'hFFFF_FFFF, OKAY, $sformatf("WINDOW %0d read back", value));
+    end
+    expect_write(ADDR_WINDOW, 32'hFFFF_FFED, OKAY, "WINDOW 13 with bits 31:5 set");
+    expect_read(ADDR_WINDOW, 32'd13, 32'hFFFF_FFFF, OKAY, "WINDOW 13 with bits 31:5 read as 0");
+    expect_write(ADDR_WINDOW, 32'd25, SLVERR, "WINDOW above 24 over 13");
+    expect_read(ADDR_WINDOW, 32'd13, 32'hFFFF_FFFF, OKAY, "WINDOW kept after a refused write");
+    expect_write(ADDR_WINDOW, WINDOW_RESET, OKAY, "WINDOW restore");
+    $display("top bench: WINDOW values 13 to 24 read back by record %0d", record);
+    read_between_writes();
 
     // Table window limits and a byte write into the SRAM
     expect_read(table_address(0, 2, dbc_pkg::SEGMENTS), 32'h0, 32'h0, SLVERR, "table entry beyond SEGMENTS");
@@ -1436,7 +1568,98 @@ module hudson_dbc_tb;
     s_axi_rready = 1'b0;
   endtask
 
-  // Test: each reset alone in mid-traffic (case top_reset)
+  // Core-side read of WINDOW, with rst_core_n low for CORE_RESET_CYCLES from core cycle fall on (no reset if
+  // fall is negative). Cycle 0 starts at the clk_reg edge before arvalid rises. The first cycle with rvalid
+  // high comes back in answered.
+  localparam int CORE_RESET_CYCLES = 8;
+
+  task automatic read_across_core_reset(input int fall, output logic [31:0] data, output logic [1:0] response, output int answered);
+    int cycle;
+    bit ar_now;
+    bit r_now;
+    bit r_done;
+    answered = -1;
+    data = '0;
+    response = 2'b11;
+    r_done = 0;
+    reg_drive_point();
+    s_axi_araddr = ADDR_WINDOW;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    cycle = 0;
+    while (!r_done || (fall >= 0 && cycle <= fall + CORE_RESET_CYCLES)) begin
+      if (cycle == fall)
+        rst_core_n = 1'b0;
+      else if (fall >= 0 && cycle == fall + CORE_RESET_CYCLES)
+        rst_core_n = 1'b1;
+
+      // Sample the handshakes on the last falling edge before a clk_reg edge, the one with clk_reg low
+      @(negedge clk_core);
+      if (answered < 0 && s_axi_rvalid)
+        answered = cycle;
+      ar_now = !clk_reg && s_axi_arvalid && s_axi_arready;
+      r_now = !clk_reg && s_axi_rvalid && s_axi_rready && !r_done;
+      if (r_now) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+      end
+
+      @(posedge clk_core);
+      #(period_ns / 8.0);
+      cycle++;
+      if (ar_now)
+        s_axi_arvalid = 1'b0;
+      if (r_now) begin
+        s_axi_rready = 1'b0;
+        r_done = 1;
+      end
+      if (cycle > AXI_TIMEOUT) begin
+        fail($sformatf("read of WINDOW with rst_core_n falling in cycle %0d: no data after %0d cycles", fall, AXI_TIMEOUT));
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        rst_core_n = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Core resets that act from one clk_core edge before the edge that raises rvalid for a core-side read to one
+  // edge after it, after the case's records. The read is timed alone first rather than taken from a latency
+  // figure. A reset in that span can meet the core side's acknowledge high, and it must leave nothing that
+  // answers the next access.
+  task automatic core_reset_reads();
+    logic [31:0] data;
+    logic [1:0] response;
+    int latency;
+    int answered;
+
+    // Drive rst_core_n from the bench only once the replay has let it go
+    wait (replay_done);
+
+    // Time the read alone
+    expect_write(ADDR_WINDOW, 32'd13, OKAY, "WINDOW before the timed read");
+    read_across_core_reset(-1, data, response, latency);
+    $display("top bench: core-side read of WINDOW alone, rvalid in cycle %0d after the clk_reg edge that starts it", latency);
+    if (response !== OKAY || data !== 32'd13 || latency < 4) begin
+      fail($sformatf("timed read of WINDOW answered %b with %h, rvalid in cycle %0d", response, data, latency));
+      return;
+    end
+
+    // Reset around that edge, then read WINDOW once the core is ready again
+    for (int offset = -1; offset <= 1; offset++) begin
+      expect_write(ADDR_WINDOW, 32'd13, OKAY, $sformatf("WINDOW before the core reset at rvalid edge %0d", offset));
+      read_across_core_reset(latency + offset - 4, data, response, answered);
+      $display("top bench: core reset acting at rvalid edge %0d, the read answered %s with %h, rvalid in cycle %0d", offset,
+               response_name(response), data, answered);
+      if (!(response === OKAY && data === 32'd13) && !(response === SLVERR && data === 32'd0))
+        fail($sformatf("read of WINDOW met by a core reset at rvalid edge %0d answered %b with %h, expected OKAY with 0000000d or SLVERR with 0",
+                       offset, response, data));
+      wait_status(STATUS_READY, 1'b1, 600, $sformatf("start-up load after the core reset at rvalid edge %0d", offset));
+      expect_read(ADDR_WINDOW, WINDOW_RESET, 32'hFFFF_FFFF, OKAY, $sformatf("WINDOW after the core reset at rvalid edge %0d", offset));
+    end
+  endtask
+
+  // Test: each reset alone in mid-traffic (case top_reset), then core resets that meet a core-side read
   task automatic test_reset();
     logic [31:0] data;
     logic [1:0] response;
@@ -1529,6 +1752,7 @@ module hudson_dbc_tb;
     case_software_loads();
     for (int window = 1; window < result_windows; window++)
       window_results(window, 8, 16);
+    core_reset_reads();
   endtask
 
   // Windows that the model drops: the record of each strobe, and whether a later strobe abandoned its collection
