@@ -479,7 +479,7 @@ Results at placement
 ====================
 
 The placed top at 96 segments, on the routed tile's views (run
-``top-s96-r15``, the signed-off top), gives:
+``top-s96-r15``, the signed-off top of release 1.0), gives:
 
 .. list-table::
    :header-rows: 1

@@ -3,18 +3,13 @@ Hand-off report
 ===============
 
 Hudson-DBC is handed to chip integration as one hard block, the L-shaped
-top ``hudson_dbc`` with 16 copies of the lane tile ``dbc_tile`` inside it.
-The tile is that of release 1.0 (run ``tile-s96-r15``, signed off again as
-``tile-s96-r16``, ``tile-s96-r22`` and ``tile-s96-r23``). The top is the layout of run
-``top-s96-r21``, with the hub's register port reset and snapshot collection
-changes of the `Release notes <release.rst>`_, which passed the sign-off
-command and the own checks of the routed hierarchy. That run took the
-repaired database of run ``top-s96-r19`` through the flow's later stages one
-by one and was not made by one uninterrupted ``make signoff``, so the top is
-not signed off. Its RTL also lacks the estimator's head-write change of the
-main branch, so the delivered top loses a GINV or CUBIC write to amplifier 5
-or 21 that it accepts shortly before a window's strobe. The top with that
-change is not signed off (`Release notes <release.rst>`_).
+top ``hudson_dbc`` with 16 copies of the lane tile ``dbc_tile`` inside it,
+as release 1.1 (`Release notes <release.rst>`_). Both levels are signed
+off by one uninterrupted ``make signoff`` from a fresh clone of commit
+``f3f02ac`` (runs ``tile-s96-r24`` and ``top-s96-r24``), which gave
+SIGNOFF PASS for ``dbc_tile`` and ``hudson_dbc`` and passed every own check
+of the routed hierarchy. The tile's layout and figures are those of release
+1.0 (run ``tile-s96-r15``), repeated exactly.
 This page gives what is delivered,
 the figures of those runs against the specification, what you must provide
 around the block and what was not run. The ports, the register map and the
@@ -31,7 +26,8 @@ Delivered views
 ===============
 
 ``make handoff`` writes the set into ``build/handoff`` from the routed
-databases of the runs named above and lists every file with its sha256 and the sha256 of the
+databases of the runs named above (it was run in the folder of the run of
+record and wrote 18 files, 326.4 MB) and lists every file with its sha256 and the sha256 of the
 database it was written from in ``build/handoff/MANIFEST``. It fails when a
 view is missing, empty or written from another database.
 
@@ -78,13 +74,13 @@ Results against the specification
 
    * - Target
      - Specification
-     - Runs tile-s96-r15, top-s96-r21
+     - Runs tile-s96-r24, top-s96-r24
    * - Setup at SS
      - met in every mode
-     - tile +7.7 ps, top +64.9 ps (a snapshot index register into a count store of the estimator) at sign-off
+     - tile +7.7 ps, top +24.7 ps (an estimator count register into a count store) at sign-off
    * - Hold at SS and FF
      - met
-     - tile +5.7 ps, top +4.0 ps at FF, in both modes
+     - tile +5.7 ps, top +6.8 ps at FF, in both modes
    * - Latency
      - at most 16 cycles, equal in every tile
      - 15 in the tile, 16 at the top in every lane
@@ -102,26 +98,26 @@ Results against the specification
      - 220.6 ps at most, 28.0 ps
    * - Root to tile flop
      - 595 ps, skew 100 ps
-     - 445.4 ps at most, 39.0 ps
+     - 432.2 ps at most, 39.2 ps
    * - SLVT share
      - 32% per level
      - tile 13.6%, top 7.8%
    * - Static IR drop
      - 1.0% tile, 2.0% top
-     - tile 0.44%, top 1.08% (estimate)
+     - tile 0.44%, top 1.29% (estimate)
    * - Pin twins
      - equal offsets
      - 756 links, 0 apart
    * - Model agreement
      - 10 ps
-     - 7.60 ps at most
+     - 7.79 ps at most
    * - Flat timing
      - met
-     - setup +21.65 ps, hold +3.96 ps
+     - setup +21.65 ps, hold +6.83 ps
 
-The tile's run gave SIGNOFF PASS for ``dbc_tile`` (27 checks) and the top's
-``SIGNOFF PASS hudson_dbc: 29 passed``. `Release notes <release.rst>`_ list the
-verdicts.
+The run gave ``SIGNOFF PASS dbc_tile: 27 passed`` and ``SIGNOFF PASS
+hudson_dbc: 29 passed``. `Release notes <release.rst>`_ list the verdicts.
+The run record is ``runs/top_record_r24.rst``.
 
 
 What you must provide
@@ -133,7 +129,7 @@ Clocks
    um. ``clk_core`` is an M5 pin 1 um east of the corner and ``clk_reg`` an
    M4 pin 1 um north of it, each ending 0.5 um short of the notch. Deliver
    both rising edges in phase at the pins. The block balances every
-   register to one arrival after the pins, about 430 ps at SS.
+   register to one arrival after the pins, about 415 ps at SS.
 
 Port timing
    Inputs and outputs are budgeted from the mean clock arrival at the
@@ -150,7 +146,7 @@ Supply
 IR drop
    The block takes 3% of the supply per rail, 1.0% inside the tile and
    2.0% in the top's grid, counted from the M9 straps. Sign-off measured
-   0.44% in the tile and 1.08% on VDD and 1.05% on VSS in the top, the top's as an estimate.
+   0.44% in the tile and 1.29% on VDD and 1.18% on VSS in the top, the top's as an estimate.
    The drop of your grid down to the straps comes on top of the block's.
 
 Notch
@@ -182,7 +178,7 @@ What was not run or stays open
        ``dbc_chain_node`` cannot reach a port, as `Verification and own
        checks <verification.rst>`_ explains for each.
    * - Hub area
-     - The hub synthesizes to 39,078 cells, within sign-off's bar of 45,000
+     - The hub synthesizes to 39,268 cells, within sign-off's bar of 45,000
        and near its corrected estimate of 40,000. A change that holds
        alternate entries inverted and keeps the settings in clock-gated
        rings reached 32,471 cells and is kept as a patch, to be merged with
@@ -195,31 +191,14 @@ What was not run or stays open
        that the release rebuilds the flow of the signed-off databases. The
        content stamps hash absolute paths, so a checkout in another folder
        rebuilds every stage.
-   * - How the top's layout was made
-     - Run ``top-s96-r21`` continued the repaired database of run
-       ``top-s96-r19`` through the sizing, reroute and trim stages, run one
-       by one as the flow's recipe runs them, and its reroute stage was
-       started in its third session with the two nets of the first two
-       sessions listed. It is not signed off.
-   * - Estimator head-write change
-     - The main branch's estimator stores a GINV or CUBIC write served at
-       the parked ring head. ``make signoff`` of that RTL (run
-       ``top-s96-r23``) stopped in the top's reroute stage with 37 routing
-       violations on two nets that the routed sizing step had split and
-       left with their old guides. With the fix of ``a21cd7d``, a run on
-       from the same folder passed every check except the comparison with
-       the recorded figures, but it is put together from two runs and is
-       not signed off. The delivered top does not have the change.
    * - Reroute stage stops on pins without access
-     - The reroute stage of the routed top stops with DRT-1231 on a scan
-       pin in every run so far (the scan-enable pins of
-       ``u_aligner.smp_data[130]`` and
-       ``u_estimator.g_channel[0].u_channel.sram_wdata[53]`` in
-       ``top-s96-r21``, the scan input of
+     - The reroute stage of the routed top has stopped with DRT-1231 on a
+       scan pin in earlier runs (the scan input of
        ``u_estimator.g_channel[0].u_channel.prefetch_ginv[11]`` in
-       ``top-s96-r23``), and starts again in a new session with the pin's
-       net added, which costs 12 to 20 minutes a session. The cause inside the router was
-       not found.
+       ``top-s96-r23``) and then starts again in a new session with the
+       pin's net added, which costs 12 to 20 minutes a session. In
+       ``top-s96-r24`` it ended in its first session. The cause inside the
+       router was not found.
    * - Slew stage of the routed top
      - It cannot repair an output port of the top, because the timer gives
        no net for the port's pin, and it only swaps the threshold flavor of

@@ -2,11 +2,13 @@
 Release notes
 =============
 
-Changes after release 1.0
-=========================
+Release 1.1
+===========
 
-Three changes to the hub's RTL follow release 1.0 and are not in it. You get them from the
-main branch.
+Release 1.1 of Hudson-DBC is the commit that adds these notes. It delivers the L-shaped top
+``hudson_dbc`` with 16 lane tiles ``dbc_tile`` and two table SRAMs, on ASAP7 at 1.0625 GHz
+with 96 table segments, and the hub's RTL has three changes against release 1.0. The tile is
+unchanged.
 
 - The register port drives ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
   ``s_axi_bvalid`` and ``s_axi_rvalid`` low as soon as ``rst_reg_n`` falls, and keeps them
@@ -17,51 +19,49 @@ main branch.
   is counted in DROPPED. In release 1.0 the estimator kept collecting, so its estimate and
   tables came from a mixture of the two windows.
 - A GINV or CUBIC write that the estimator serves at the parked ring head during collection
-  is stored. In release 1.0 and in run ``top-s96-r21`` a write to amplifier 5 or 21 that was
-  accepted from about 20 to 5 ``clk_core`` cycles before a window's strobe completed with
-  OKAY and had no effect, so the tiles received tables computed from the old state.
+  is stored. In release 1.0 a write to amplifier 5 or 21 that was accepted from about 20 to 5
+  ``clk_core`` cycles before a window's strobe completed with OKAY and had no effect, so the
+  tiles received tables computed from the old state.
 
-The top with these changes is not signed off, and the delivered layout of the top, that of run
-``top-s96-r21`` below, still loses such writes. ``make signoff`` from a fresh clone of commit
-``8a18246`` (run ``top-s96-r23``) signed off the tile and stopped in the top's reroute stage with
-37 routing violations: the routed sizing step had split two nets by repeaters, and its global
-route kept the nets' old guides, so the reroute ran them across tile B3 on M6. Commit ``a21cd7d``
-gives every changed net new guides. Run on with it from the same build folder, the top met
-timing at its final report (setup +28.1 ps, hold +5.2 ps, no pin over the slew limit) and passed
-every check of the sign-off command except the comparison with the recorded figures, and every
-own check of the routed hierarchy. That layout is put together from two runs and is not signed
-off. The top of the current RTL is signed off only by one uninterrupted ``make signoff``.
-
-The delivered top is that of run ``top-s96-r21``, of commit ``c1b040e``, whose RTL has the
-first two changes and not the third. It gave SIGNOFF PASS on the tile's views of release 1.0, and every own check of
-the routed hierarchy passed:
+Both levels are signed off. One uninterrupted ``make signoff SIGNOFF_RECORD=--record`` from a
+fresh clone of commit ``f3f02ac`` (runs ``tile-s96-r24`` and ``top-s96-r24``) gave:
 
 .. code-block:: text
 
+   SIGNOFF PASS dbc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS hudson_dbc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   make signoff: every step passed
 
-That run took the nineteenth pass's repaired database through the sizing, reroute and trim
-stages one by one, as the flow's recipe runs them, and was not made by one uninterrupted
-``make signoff``, so it is not signed off. The flow of the top changed with it in three places.
-A tile clock pin arrival that extraction moves is balanced on the routed wires: a side of the
-tile trunk can be fed from the clock pin through a root buffer and delay cells of its own, and
-its buffers are trimmed by flavor after the reroute. The routed top's drivers of nets over the
-slew limit are sized up, and slow clock loads are split off at global route from 58 ps. The top
-clock check now also judges the plan's 20 ps between tile clock pins.
+Every own check of the routed hierarchy passed in that run: flat timing (setup +21.65 ps at
+SS, hold +6.83 ps at FF, in both modes), the top clock check, the model agreement (7.79 ps at
+most against 10 ps), the scan shift through all ten chains, the four-state reset simulations,
+the floorplan and placed checks and the SLVT share. ``make handoff`` was then run in the same
+folder and wrote the hand-off set from the run's databases. `Hand-off report <handoff.rst>`_
+gives the figures.
 
-Since that run, slew repair at global route leaves nets across a tile alone, channel B's scan
-inputs get planned repeaters, and the sizing step on the routed database also splits long nets
-by repeaters and puts hold cells in front of endpoints under 10 ps of hold.
+Three flow changes since release 1.0 made the top of this RTL close. The routed top balances
+the tile clock pins on the routed wires and trims the trunk after the reroute. Slew repair at
+global route leaves nets across a tile alone, and channel B's scan inputs get planned
+repeaters. The sizing step on the routed database sizes the drivers of nets near the slew
+limit, splits long nets by repeaters, puts hold cells in front of endpoints under 10 ps of
+hold, and gives every changed net new guides before the reroute.
 
-``make handoff TOP_FLOW_VARIANT=r21`` writes the hand-off set from that layout. `Hand-off
-report <handoff.rst>`_ gives its figures. The release 1.0 section below is unchanged.
+The top bench gained three register-path checks after the run (a WINDOW value read back, a
+read between two writes, and a core reset that meets a core-side read). They change the
+testbench only. The release runs of the sign-off command, which fail on any open item and
+compare the figures with those recorded, judged the run's databases with that bench and an
+empty pending list:
+
+.. code-block:: text
+
+   SIGNOFF PASS dbc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hudson_dbc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 
 Release 1.0
 ===========
 
-Release 1.0 of Hudson-DBC is the commit that adds these notes, tagged
-``v1.0``. It is the first
+Release 1.0 of Hudson-DBC was tagged ``v1.0``. It is the first
 release of the block to chip integration, as the L-shaped top
 ``hudson_dbc`` with 16 lane tiles ``dbc_tile`` and two table SRAMs, on
 ASAP7 at 1.0625 GHz with 96 table segments.

@@ -377,11 +377,12 @@ run) in 1,115 s: ``top-floorplan`` took 193 s and ``top-floorplan-checks``
 after the floorplan checks.
 
 The routed levels' checks ran in the run of record, one uninterrupted
-``make signoff`` from a fresh clone of commit ``bb5c078`` (runs
-``tile-s96-r15`` and ``top-s96-r15``). Every one passed: flat timing in
-both modes (setup +21.65 ps at SS, hold +3.64 ps at FF in func and +3.85 ps
-in shift), the view agreement (7.50 ps at most against 10 ps), the top clock
-check at SS and TT, the scan shift through all ten chains (12,343 bits, no
-error), the reset simulations and the SLVT share. ``make ci`` was last run
-through ``.ci/run`` on a fresh clone of commit ``aa0f11d`` with an empty
-``HOME`` and passed in 19 minutes.
+``make signoff`` from a fresh clone of commit ``f3f02ac`` (runs
+``tile-s96-r24`` and ``top-s96-r24``). Every one passed: flat timing in
+both modes (setup +21.65 ps at SS, hold +6.83 ps at FF in func and shift),
+the view agreement (7.79 ps at most against 10 ps), the top clock check at
+SS and TT, the scan shift through all ten chains (12,337 bits, no error),
+the reset simulations and the SLVT share. ``make ci`` was last run through
+``.ci/run`` on a fresh clone of commit ``a37c663`` with an empty ``HOME``
+and passed in 14 minutes, with the top's mutants at 27 of 30 and 19 of 20
+in control.

@@ -95,6 +95,13 @@ top-s96-r23      top    8a18246    detail rt   --         --        --         0
 top-s96-r23      top    8a18246    repair      +27.3      --        -24.3      0         --     --           top_record_r23
 top-s96-r23      top    8a18246    reroute     --         --        --         0         37     --           top_record_r23
 top-s96-r23s     top    a21cd7d    final       +28.1      0         +5.2       0         0      8,054.7      top_record_r23
+tile-s96-r24     tile   f3f02ac    sign-off    +7.7       0         +5.7       0         0      3,839.7      top_record_r24
+top-s96-r24      top    f3f02ac    global rt   +1.8       0         +5.5       0         --     --           top_record_r24
+top-s96-r24      top    f3f02ac    detail rt   --         --        --         0         0      --           top_record_r24
+top-s96-r24      top    f3f02ac    repair      +24.3      --        -23.0      0         --     --           top_record_r24
+top-s96-r24      top    f3f02ac    reroute     --         --        --         0         0      --           top_record_r24
+top-s96-r24      top    f3f02ac    final       +24.7      0         +4.4       0         0      8,055.2      top_record_r24
+top-s96-r24      top    f3f02ac    sign-off    +24.7      0         +6.8       0         0      8,055.2      top_record_r24
 ===============  =====  =========  ==========  =========  ========  =========  ========  =====  ===========  ==========
 
 The sizing decision is in tile_sizing.

@@ -15,16 +15,16 @@ dbc_tile,timed_endpoints,19748
 dbc_tile,wire_length_um,83372.8
 hudson_dbc,bench_latency_cycles,16
 hudson_dbc,bench_samples_per_cycle,16
-hudson_dbc,cell_area_um2,7485.47
+hudson_dbc,cell_area_um2,7614.24
 hudson_dbc,core_area_um2,188880
 hudson_dbc,die_area_um2,190800
 hudson_dbc,excepted_endpoints,5798
 hudson_dbc,exceptions,7
-hudson_dbc,hold_slack_ns,0.003957
+hudson_dbc,hold_slack_ns,0.006833
 hudson_dbc,max_delays_ns,12.8235
 hudson_dbc,period_ns,0.941175
-hudson_dbc,power_mw,198.125
-hudson_dbc,setup_slack_ns,0.064904
-hudson_dbc,synth_cells,39078
-hudson_dbc,timed_endpoints,41928
-hudson_dbc,wire_length_um,481642
+hudson_dbc,power_mw,199.122
+hudson_dbc,setup_slack_ns,0.024715
+hudson_dbc,synth_cells,39268
+hudson_dbc,timed_endpoints,41932
+hudson_dbc,wire_length_um,501943
