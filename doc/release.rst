@@ -66,7 +66,7 @@ release of the block to chip integration, as the L-shaped top
 ``hudson_dbc`` with 16 lane tiles ``dbc_tile`` and two table SRAMs, on
 ASAP7 at 1.0625 GHz with 96 table segments.
 
-Both levels are signed off. One uninterrupted ``make signoff`` from a clean
+Both levels were signed off. One uninterrupted ``make signoff`` from a clean
 checkout of commit ``bb5c078`` gave SIGNOFF PASS for ``dbc_tile``
 and for ``hudson_dbc``, and every own check of the routed hierarchy passed
 (`Hand-off report <handoff.rst>`_). The release runs of the sign-off
